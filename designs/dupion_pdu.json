@@ -1,0 +1,27 @@
+{
+  "top": "dupion_pdu",
+  "files": [
+    "rtl/common/pdu_pkg.sv",
+    "rtl/common/pdu_clock_gate.sv",
+    "rtl/common/pdu_reset_sync.sv",
+    "rtl/common/pdu_ram_64x256.sv",
+    "rtl/common/pdu_ram_128x64.sv",
+    "rtl/group/pdu_group.sv",
+    "rtl/top/dupion_pdu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.17647, "target_ns": 1.17647},
+    {"port": "axi_clk", "period_ns": 2.35294, "target_ns": 2.35294}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/pdu_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "pdu_group"],
+  "platform": "asap7",
+  "flow": {"config": "flow/synth/dupion_pdu.mk", "sdc": ["constraints/dupion_pdu.sdc"]},
+  "goal": {"figure": "bench_packets_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

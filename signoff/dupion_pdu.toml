@@ -1,0 +1,44 @@
+include = "signoff/dupion_pdu.limits.toml"
+design = "designs/dupion_pdu.json"
+patience = 4
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/dupion_pdu/1_synth.v"
+odb = "build/dupion_pdu/6_final.odb"
+gds = "build/dupion_pdu/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "pdu_group"
+lef = "build/pdu_group/views/pdu_group.lef"
+gds = "build/pdu_group/6_final.gds"
+lib = { slow = "build/pdu_group/views/pdu_group_slow.lib", fast = "build/pdu_group/views/pdu_group_fast.lib", typical = "build/pdu_group/views/pdu_group_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dupion_pdu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dupion_pdu.shift.sdc"]
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched after global placement"

@@ -190,8 +190,9 @@ Beat  ``cw_data``
 The header bytes are the first segment's ``rx_tdata`` as received, whatever
 ``rx_tkeep`` and the packet length say. The beats of one header are sent in
 the order 0, 1, 2, and a cluster's headers arrive in the order of admission. A
-writer may leave idle cycles between the beats of a header when a header
-write to its memory bank wins over its read. ``cw_data`` and ``cw_addr`` hold
+writer may leave idle cycles between the beats of a header, when a header
+write to its memory bank wins over its read, or when the other writer of the
+partition has the metadata read port. ``cw_data`` and ``cw_addr`` hold
 their last values while ``cw_valid`` is low.
 
 With the unit idle, beat 0 is sent 9 cycles after the segment was accepted:

@@ -1,0 +1,23 @@
+# Dupion-PDU build
+#
+# make test       what CI runs (README: Testing)
+# make signoff    every level from RTL to GDS, then the sign-off runs
+# make model      protocol model checks (outside CI)
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include flow/flow.mk
+-include flow/pdu_group/stages.mk
+-include flow/dupion_pdu/stages.mk
+-include murphi/model.mk
+
+.PHONY: test bench early check-floorplan signoff
+
+# Function of both levels: lock, design, testbench and mutants
+bench:
+	signoff run signoff/pdu_group.toml --only lock,design,bench,mutants
+	signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants
+
+test:
+	scripts/ci_test.sh

@@ -1,0 +1,215 @@
+Dupion-PDU design specification
+===============================
+
+Dupion-PDU is the packet dispatch and header distribution unit of one ingress
+pipe of a router NPU. It takes a 400GbE packet stream as 512-bit segments,
+sends each packet's body to the packet buffer, and writes the first 64 bytes
+of each packet, with 128 bits of metadata, into the local SRAM of a
+packet-processing thread in one of 32 clusters of 16 threads. On the way it
+parses the header, hashes the flow's 5-tuple and numbers the packets of each
+flow. It runs at 850 MHz on ASAP7 at the slow corner (SS, 0.63 V, 100 C) and
+takes one packet per cycle, 850 Mpps, against the 595 Mpps of minimum-size
+400GbE.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document explains how the unit is built, why its numbers
+are what they are, and how it is laid out.
+
+Levels
+------
+
+=============  ===========  ==========  ==============================================
+Level          Module       Placements  Macros
+=============  ===========  ==========  ==============================================
+top            dupion_pdu   1           4 x fakeregfile_128x64 (sequence table)
+partition      pdu_group    4           4 x fakeram7_64x256 (header store),
+                                        2 x fakeregfile_128x64 (metadata)
+=============  ===========  ==========  ==============================================
+
+The partition is hardened once and placed four times (``u_group0`` to
+``u_group3``), so the chip has 28 SRAMs. Partition ``g`` serves clusters
+``8g`` to ``8g+7``. The top holds the spine: ingress, arbiter, header path and
+register file.
+
+Pipeline
+--------
+
+We number the ``clk`` edges of one packet from the edge that accepts its first
+segment into the ingress skid (E0). The register at edge Ek holds the result
+of the work in the row.
+
+====  ==========  ===============================================================
+Edge  Unit        Work
+====  ==========  ===============================================================
+E0    ingress     first segment accepted into the two-entry skid register
+E1    arbiter     thread claimed, order tag assigned; header bytes registered
+E2    hash        L2/L3 parse and CRC-32C stage 1
+E3    hash        CRC stage 2, bucket registered; sequence-table read at this edge
+E4    tagger      row read or forwarded, count incremented, row written back;
+                  sequence number registered
+E5    spine       metadata packed into the header bus register at the hub
+E6    partition   ``hb_`` input register
+E7    partition   header store and metadata write, dispatch queue push
+E8    partition   writer reads beat 0 (queue empty and writer idle)
+E9    partition   beat 0 launched from the ``cw_`` output register
+====  ==========  ===============================================================
+
+So a header reaches an idle cluster 9 cycles after its first segment, against
+the limit of 13. The four spare cycles are kept for a per-partition copy
+stage of the header bus, should placed timing need one, and for writer
+queueing.
+
+A release takes this path: the partition's ``cr_`` input register (R1), the
+arbiter's release register (R2), selection stage 1 (R3), selection stage 2
+(R4) and the claim (R5). The thread can be claimed 4 cycles after R1, against
+the limit of 5. The claim stage itself reads the free map register, so a
+thread released in one cycle is claimable from the next whenever its cluster
+is already the selected one.
+
+Throughput
+----------
+
+One packet is admitted per cycle as long as one cluster is eligible. Selection
+runs every cycle on state that is two cycles old, so a cluster is chosen only
+with three free threads, three free queue entries and three bank credits. Two
+claims on the same cluster in the two cycles of lag then still find a thread,
+and the claim stage's re-check fails only when the unit is nearly full.
+
+Each writer bank sends three beats per header, one per cycle, so a partition
+drains two headers every three cycles and the four partitions 2.67 headers a
+cycle against the one that arrives. A header write to a bank costs its writer
+one cycle, which leaves 2.33 headers a cycle in the worst case. The slot
+credits (64 per bank, the bank's header capacity) and the per-cluster
+occupancy limit (``QUEUE_DEPTH``) bound what is in flight, so the header store
+and the dispatch queues can never overflow, whatever the depth.
+
+Units
+-----
+
+Ingress and body
+^^^^^^^^^^^^^^^^
+
+The skid register has two entries, addressed by read and write pointers, so
+that ``rx_tready`` can come from a register and the late ``admit`` signal only
+moves a pointer. Each entry carries a first-segment flag, decided when the
+segment is accepted. A first segment leaves on ``admit``. Later segments go to
+the body output register, whose load enable is ``~body_tvalid | body_tready``
+straight from the pin. The packet's buffer handle is latched at admission and
+sent on ``body_tuser``.
+
+Arbiter
+^^^^^^^
+
+Per cluster the arbiter keeps a 16-bit free-thread map, the occupancy
+(headers dispatched and not yet written) and the enable bit, and per writer
+bank a slot credit count. Selection stage 1 finds the least-occupied eligible
+cluster of each partition, stage 2 the least occupied of the four winners,
+with a rotating pointer for ties. The claim stage then, in one cycle, selects
+the chosen cluster's map, finds its lowest free thread, re-checks the
+cluster, and updates the map as ``map_next = (map | released) & ~claimed``.
+Releases from the four partitions come in through one register stage. Done
+reports from the eight writer banks decrement occupancy and return a credit.
+
+Thread reclaim recovers a hung cluster. The request is taken only for a
+disabled cluster. The arbiter waits until the cluster's occupancy is zero,
+pulses ``reclaim`` to the partition, which clears the cluster's 16 delivered
+bits, waits six cycles for releases already in the return path, and then sets
+the cluster's map to all free.
+
+Header path and flow tagger
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The header path carries the 64 header bytes from E1 to the hub register at E5,
+with the parse results, the claim and the order tag. The parser handles one
+VLAN tag, IPv4 with options and IPv6 without extension headers. The flow hash
+is CRC-32C of a 37-byte key, split over two register stages because the CRC is
+linear: stage 1 forms partial remainders, stage 2 adds them and the seed's
+contribution.
+
+The sequence table holds 1,024 counts of 32 bits in four 128 x 64 two-port
+register files: the SRAM is ``bucket[9:8]``, the row ``bucket[7:1]`` and the
+half ``bucket[0]``. A packet reads its row at E3 and writes the whole row back
+at E4. The packet one cycle behind reads at the edge where that row is being
+written whenever ``bucket[9:1]`` matches, which includes the neighbouring
+bucket in the other half. The tagger keeps the row it last wrote and forwards
+it on such a match; read data from a colliding cycle is never used. The SRAM
+simulation model returns X in that case, so a missing bypass shows in
+simulation.
+
+A clear blocks admission, waits until E1 to E4 are empty and then writes zero
+to all 128 rows of the four SRAMs in 128 cycles. The same sweep runs after
+``rst_n``, with ``rx_tready`` held low until it ends.
+
+Register file
+^^^^^^^^^^^^^
+
+The AXI4-Lite slave runs on ``axi_clk``. Configuration registers are copied
+into the core domain through one register, which is a synchronous path because
+``axi_clk`` is ``clk`` divided by 2. Commands (sequence clear, counter clear,
+reclaim) cross as toggles, so each becomes exactly one core-cycle pulse even
+when two commands come in consecutive ``axi_clk`` cycles. The event counters
+live in the core domain and add the number of events of each cycle: up to 32
+releases and 8 completions can happen in one cycle, and an ``axi_clk``-domain
+counter would see only every other cycle.
+
+Partition
+^^^^^^^^^
+
+==================  =====================================================================
+Unit                Work
+==================  =====================================================================
+input registers     ``hb_`` (640 bits, valid, cluster, thread), ``cr_``, ``reclaim``,
+                    and the partition's own reset register
+slot allocator      one 64-slot free list per writer bank
+header store        bank b: two fakeram7_64x256 (bytes 0-31 and 32-63) at one slot
+metadata store      two fakeregfile_128x64 (bits 63:0 and 127:64), row ``{bank, slot}``,
+                    read port shared by the two writers
+dispatch queues     one per cluster, ``QUEUE_DEPTH`` entries of ``{slot, thread}``
+writer banks        writer b serves clusters 4b to 4b+3, three beats per header
+output registers    per cluster: valid, address and a clock-gated 256-bit data register
+release forward     ``cr_`` register checked against 128 delivered bits, driving ``rel_``
+==================  =====================================================================
+
+The header store is single-port. A header write takes both SRAMs of its bank
+for one cycle and wins over that bank's writer, which waits a cycle. A thread
+counts as delivered from the edge after its beat 2 is launched, so a release
+that the cluster sent before it could have seen beat 2 is refused. Refused
+releases are reported on ``rel_error`` and counted at the top.
+
+Clocks and resets
+-----------------
+
+``core_clk`` is 1176.47 ps. ``axi_clk`` is a generated clock, ``clk`` divided
+by 2 at its source, so every path between the two domains is timed as a
+synchronous path and no crossing needs a synchronizer. In scan shift both
+ports carry the 100 MHz tester clock. Uncertainty is 35 ps for setup and 8 ps
+for hold in every mode, with 5% on-chip variation early and late, and 10% on
+the SRAMs, whose views are typical only.
+
+Each reset pin goes through a two-flop synchronizer of its own clock, since
+the kit's scan flops have no asynchronous reset. The first stage gates the
+ready outputs of its domain. The partition registers the synchronized core
+reset once more. The minimum lengths follow from the deepest chain a reset
+must clear:
+
+=============  ======================================================  ==========
+Reset          Chain                                                   Minimum
+=============  ======================================================  ==========
+``rst_n``      2 synchronizer stages + partition reset register +      16 cycles
+               1 edge of reset, with margin for the source's skew
+``axi_rst_n``  2 synchronizer stages + 1 edge of reset, with margin    8 cycles
+=============  ======================================================  ==========
+
+What each reset does alone, and what it discards, is stated in the interface
+specification, section Clocks and resets.
+
+Verification
+------------
+
+The specification and the Python reference model (``model/``) come before the
+RTL. The testbench (``tb/``) is written from the specification by an engineer
+who did not write the RTL. It checks every header, metadata word and sequence
+number against expectations from the model, keeps its own scoreboard of
+thread ownership and order, and measures throughput and latency at the ports.
+The claim and release protocol and the tagger and claim pipelines are also
+model-checked (see the document Model checking).

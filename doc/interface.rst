@@ -337,12 +337,15 @@ Offset   Name               Type  Reset         Description
 
 The counters are 32 bits and wrap. They live in the core domain and add the
 number of events in each core cycle (up to 32 releases and 8 completed headers
-can occur in one cycle). A read returns the value the counter had at the
-``clk`` edge on which the read address was taken. A write of 1 to
-``CONTROL.COUNTER_CLEAR`` sets every counter to zero at exactly one ``clk``
-edge, within two ``clk`` cycles after the write; the events of the cycle that
-ends at that edge are not counted, and every later event is. The clear has no
-effect on the order tag or the sequence table.
+can occur in one cycle). Events reach a counter four ``clk`` edges after
+they occur at the ports, so a read taken at an ``axi_clk`` edge E returns the
+events of the cycles that ended at E-4 or earlier. A write of 1 to
+``CONTROL.COUNTER_CLEAR`` clears every counter at exactly one point. With the
+write taking place at ``axi_clk`` edge W, the events of the ``clk`` cycles
+that end at W+1 and earlier are dropped, and every event from the cycle that
+ends at W+2 on is counted. A read taken at edge W returns the old count, and a
+read taken at any later edge returns the events counted since the clear. The
+clear has no effect on the order tag or the sequence table.
 
 Configuration registers are read by the core logic every cycle. A new value
 takes effect within two ``clk`` cycles after the write, and the order between
@@ -351,11 +354,14 @@ a register write and traffic in those cycles is free.
 AXI4-Lite transactions
 ----------------------
 
-Write address and write data are accepted independently, and the write takes
-place when both have arrived and the previous write response has been taken.
-``s_axil_bvalid`` then rises and holds until ``s_axil_bready``. A read address
-is accepted when no read data is waiting, or when the waiting data is taken in
-the same cycle, so that reads run one per ``axi_clk`` cycle with
-``s_axil_rready`` high; writes likewise with ``s_axil_bready`` high. If a read
-and a write of the same register take effect at the same ``axi_clk`` edge,
-the read returns the value from before the write.
+Write address and write data are accepted independently, each into a holding
+register of two entries, and the write takes place when both have arrived and
+the previous write response has been taken. ``s_axil_bvalid`` then rises and
+holds until ``s_axil_bready``. A read address is accepted while at most one
+read response is waiting: the register is read at the edge that accepts the
+address, into the read-data register or into a second register behind it.
+Reads therefore run one per ``axi_clk`` cycle with ``s_axil_rready`` high, and
+writes likewise with ``s_axil_bready`` high. If a read and a write of the same
+register take effect at the same ``axi_clk`` edge, the read returns the value
+from before the write. No write takes place once ``axi_rst_n`` has been
+sampled low.

@@ -269,7 +269,8 @@ Writing 1 to ``CONTROL.SEQ_CLEAR`` starts a clear. From the ``clk`` edge at
 which the command arrives, no packet is admitted. Once the packets already
 admitted have passed the tagger, all 1,024 counts are set to zero in 128
 cycles, and admission resumes. ``STATUS.SEQ_CLEAR_BUSY`` is 1 from the command
-until the sweep ends. Packets admitted before the command keep the old
+until the sweep ends. The sweep after ``rst_n`` is not shown there, and a
+clear requested during it is ignored. Packets admitted before the command keep the old
 numbering, and every packet admitted after it numbers from zero. A clear
 requested while one is busy is ignored. No packet is lost to a clear.
 

@@ -42,8 +42,9 @@ of the work in the row.
 Edge  Unit        Work
 ====  ==========  ===============================================================
 E0    ingress     first segment accepted into the two-entry skid register
-E1    arbiter     thread claimed, order tag assigned; header bytes registered
-E2    hash        L2/L3 parse and CRC-32C stage 1
+E1    arbiter     thread claimed, order tag assigned; header bytes and the L2/L3
+                  parse registered (the parse runs on the skid head before E1)
+E2    hash        flow key selected, CRC-32C stage 1
 E3    hash        CRC stage 2, bucket registered; sequence-table read at this edge
 E4    tagger      row read or forwarded, count incremented, row written back;
                   sequence number registered
@@ -124,7 +125,10 @@ with the parse results, the claim and the order tag. The parser handles one
 VLAN tag, IPv4 with options and IPv6 without extension headers. The flow hash
 is CRC-32C of a 37-byte key, split over two register stages because the CRC is
 linear: stage 1 forms partial remainders, stage 2 adds them and the seed's
-contribution.
+contribution. The CRC matrices are built at elaboration by applying a CRC
+function to unit vectors. Written out bit by bit, the same CRC gave about
+11,000 XOR gates, because synthesis does not cancel the repeated terms; the
+matrices give about 1,400. A packet uses the seed in force at its E2.
 
 The sequence table holds 1,024 counts of 32 bits in four 128 x 64 two-port
 register files: the SRAM is ``bucket[9:8]``, the row ``bucket[7:1]`` and the

@@ -3,25 +3,76 @@
   "files": [
     "rtl/common/pdu_pkg.sv",
     "rtl/common/pdu_clock_gate.sv",
-    "rtl/common/pdu_reset_sync.sv",
-    "rtl/common/pdu_ram_64x256.sv",
     "rtl/common/pdu_ram_128x64.sv",
+    "rtl/common/pdu_ram_64x256.sv",
+    "rtl/common/pdu_reset_sync.sv",
     "rtl/group/pdu_group.sv",
-    "rtl/top/dupion_pdu.sv"
+    "rtl/group/pdu_group_outputs.sv",
+    "rtl/group/pdu_group_queue.sv",
+    "rtl/group/pdu_group_release.sv",
+    "rtl/group/pdu_group_slots.sv",
+    "rtl/group/pdu_group_writer.sv",
+    "rtl/top/dupion_pdu.sv",
+    "rtl/top/pdu_arbiter.sv",
+    "rtl/top/pdu_arbiter_cluster.sv",
+    "rtl/top/pdu_arbiter_first.sv",
+    "rtl/top/pdu_arbiter_reclaim.sv",
+    "rtl/top/pdu_arbiter_select.sv",
+    "rtl/top/pdu_flow_hash.sv",
+    "rtl/top/pdu_header_path.sv",
+    "rtl/top/pdu_ingress.sv",
+    "rtl/top/pdu_parser.sv",
+    "rtl/top/pdu_regs.sv",
+    "rtl/top/pdu_regs_axil.sv",
+    "rtl/top/pdu_regs_counters.sv",
+    "rtl/top/pdu_tagger.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.17647, "target_ns": 1.17647},
-    {"port": "axi_clk", "period_ns": 2.35294, "target_ns": 2.35294}
+    {
+      "port": "clk",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "model/pdu_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "pdu_group"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "pdu_group"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/dupion_pdu.mk", "sdc": ["constraints/dupion_pdu.sdc"]},
-  "goal": {"figure": "bench_packets_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/dupion_pdu.mk",
+    "sdc": [
+      "constraints/dupion_pdu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

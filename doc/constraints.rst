@@ -26,8 +26,8 @@ two is timed as synchronous. Nothing joins the two pins inside the chip, so
 once clocks are propagated OpenSTA warns that the generated clock has no path
 from its master (STA-1062) and counts ``axi_clk`` from its own pin. That is
 the intended model, since the edges are aligned at the pins. A path from
-``core_clk`` into ``axi_clk`` gets
-one core period, which is what the counter reads in the register file need.
+``core_clk`` into ``axi_clk`` gets one core period, which is what the counter
+reads in the register file need.
 In shift the tester drives both pins with the same 100 MHz clock, and the
 names stay, so that one set of port constraints serves both modes.
 
@@ -139,8 +139,8 @@ all     ``set_false_path -hold`` from ``rst_n`` and   the synchronizer, not the 
 
 The resets carry an input delay of 0 ps on their own clock pin (not the mean
 arrival) only so that the bound has a start point and is the pin-to-flop
-delay alone. There is no other false path, multicycle path or
-clock group at either level, and no exception names an inner pin.
+delay alone. There is no other false path, multicycle path or clock group at
+either level, and no exception names an inner pin.
 
 Synthesis
 ---------

@@ -64,8 +64,10 @@ changed, and the test or run that covers it.
      - ``rx_tready`` stays high for a cycle after the reset has reached the
        logic behind it, so a segment is accepted at the edge that resets it.
      - medium
-     - Every ready output is gated by the first synchronizer stage of its
-       domain.
+     - Every ready output is gated by its domain's synchronized reset, and
+       the logic resets from one register after it. Gating with the first
+       synchronizer stage, as first proposed, would put a possibly metastable
+       flop output into logic.
      - bench run ``test=resets``
    * - R8
      - ``rst_n`` alone frees every thread while a cluster still runs its old

@@ -30,16 +30,20 @@ partition's own reset register and one edge of reset, with margin for the
 source's clock-to-reset skew.
 
 While a reset is low, the outputs of its domain are undefined except for the
-ready outputs, which are low. Every ready output is gated by the first
-synchronizer stage, so it falls at the first edge of its clock at which the
-reset is seen low and stays low until the logic behind it is out of reset:
+ready outputs, which are low. Every ready output is gated by the synchronized
+reset, so it falls at the second edge of its clock at which the reset is seen
+low, one edge before the logic behind it resets, and stays low until that
+logic is out of reset:
 
-* ``rx_tready`` is low from the first ``clk`` edge that samples ``rst_n`` low
-  until the sequence-table sweep that follows the reset has finished (about
-  135 cycles after ``rst_n`` rises).
+* ``rx_tready`` is low from the second ``clk`` edge that samples ``rst_n``
+  low until the sequence-table sweep that follows the reset has finished
+  (about 135 cycles after ``rst_n`` rises).
 * ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from
-  the first ``axi_clk`` edge that samples ``axi_rst_n`` low until two
+  the second ``axi_clk`` edge that samples ``axi_rst_n`` low until a few
   ``axi_clk`` edges after it rises.
+
+A segment or AXI transfer accepted at the edges before the ready falls is
+discarded with the rest of the domain's state.
 
 ``rst_n`` alone discards everything that the core domain holds: segments in
 the ingress skid, the body segment waiting on the body port, every header

@@ -39,8 +39,9 @@ reclaimed cluster is enabled again only after it has been reset. A reset
 cluster may still send old releases of the threads it held, until it receives
 a new header on that thread. An old release that arrives after the new
 header's beat 2 cannot be told from a good one, so the model assumes that it
-never comes: software reclaims only a cluster that has been reset and will not
-release old threads after the reclaim has completed.
+never comes. This is the integration rule that software reclaims only a
+cluster that has been reset, and that the cluster releases no old thread after
+the reclaim has completed.
 
 The checks are these.
 
@@ -78,7 +79,7 @@ and each run checks one of them in full while the other is reduced, to keep
 the state count down. ``make model`` runs both.
 
 With ``TAGGER = 1`` the claim stage admits or holds a packet at will, except
-that a pending or running clear blocks it. The packet's bucket is chosen when
+that a clear blocks it from the cycle of the command. The packet's bucket is chosen when
 it enters E3. At E3 the packet's row read is captured, and the SRAM returns
 an unknown value (undefined in Murphi, so any use of it is an error) when the
 row is written at the same edge. At E4 the tagger takes the row from the
@@ -122,9 +123,9 @@ runs passing:
 ====================  ==========  ===========  ===========  ==========
 Run                   State size  States       Rules fired  Time
 ====================  ==========  ===========  ===========  ==========
-claim protocol        169 bits    628,900      4,581,196    32 s
-tag pipeline, tagger  120 bits    257,296      1,922,592    14 s
-tag pipeline, claim   120 bits    46,290       1,261,175    15 s
+claim protocol        169 bits    628,900      4,581,196    30 s
+tag pipeline, tagger  120 bits    193,296      1,602,592    9 s
+tag pipeline, claim   120 bits    46,290       1,261,175    16 s
 ====================  ==========  ===========  ===========  ==========
 
 Each cover is hit, among them a bad release dropped and counted, a new packet

@@ -191,17 +191,21 @@ for hold in every mode, with 5% on-chip variation early and late, and 10% on
 the SRAMs, whose views are typical only.
 
 Each reset pin goes through a two-flop synchronizer of its own clock, since
-the kit's scan flops have no asynchronous reset. The first stage gates the
-ready outputs of its domain. The partition registers the synchronized core
-reset once more. The minimum lengths follow from the deepest chain a reset
-must clear:
+the kit's scan flops have no asynchronous reset. The synchronizer's output
+gates the ready outputs of its domain at once, and the logic resets from one
+register later, so a port never accepts a transfer at the edge that resets
+the logic behind it. The first stage feeds nothing but the second, because its
+output may be metastable. The partition registers the core reset once more.
+The minimum lengths follow from the deepest chain a reset must clear:
 
 =============  ======================================================  ==========
 Reset          Chain                                                   Minimum
 =============  ======================================================  ==========
-``rst_n``      2 synchronizer stages + partition reset register +      16 cycles
-               1 edge of reset, with margin for the source's skew
-``axi_rst_n``  2 synchronizer stages + 1 edge of reset, with margin    8 cycles
+``rst_n``      2 synchronizer stages, the logic reset register, the    16 cycles
+               partition's reset register and 1 edge of reset, with
+               margin for the source's skew
+``axi_rst_n``  2 synchronizer stages, the logic reset register and     8 cycles
+               1 edge of reset, with margin
 =============  ======================================================  ==========
 
 What each reset does alone, and what it discards, is stated in the interface

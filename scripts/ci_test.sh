@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Every check that CI runs on a landing, with one line of outcome each
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "-- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAIL"
+    tail -40 "build/ci/$name.log"
+  fi
+}
+
+# Reference model
+step model-self-test python3 model/pdu_model.py --self-test
+
+# Function of both levels, in the background while the flow runs
+( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants > build/ci/bench-pdu_group.log 2>&1
+  echo $? > build/ci/bench-pdu_group.rc
+  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants > build/ci/bench-dupion_pdu.log 2>&1
+  echo $? > build/ci/bench-dupion_pdu.rc ) &
+bench_job=$!
+
+# Partition flow through global placement, then its early sign-off and the
+# floorplan and scan check on the placed database
+step flow-pdu_group make gpl-pdu_group
+step early-pdu_group signoff run signoff/pdu_group.toml --early build/pdu_group/3_1_gpl.odb
+step floorplan-pdu_group python3 scripts/check_floorplan.py pdu_group build/pdu_group/3_1_gpl.odb
+
+# Top synthesis and its early sign-off on the netlist
+step synth-dupion_pdu make synth-dupion_pdu
+step early-dupion_pdu signoff run signoff/dupion_pdu.toml --early build/dupion_pdu/1_synth.v
+
+wait "$bench_job"
+for level in pdu_group dupion_pdu; do
+  step "bench-$level" bash -c "cat build/ci/bench-$level.log; exit \$(cat build/ci/bench-$level.rc)"
+done
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -41,9 +41,11 @@ receiver would wait for a ``tlast`` that never comes.
 master must be reset with it, because transactions in progress are dropped.
 
 A hung cluster is recovered without ``rst_n``: disable it in
-``CLUSTER_ENABLE``, reset the cluster, write its bit in ``RECLAIM``, wait for
-that bit to read 0 and enable it again. The cluster must not release any
-thread from before its reset after the reclaim has completed.
+``CLUSTER_ENABLE``, write its bit in ``RECLAIM``, wait for that bit to read 0,
+reset the cluster and enable it again. Headers dispatched before the disable
+are still written to the cluster during the reclaim, so the cluster must not
+be reset before the bit reads 0, and it must not release any thread from
+before its reset once it is enabled again.
 
 Pins
 ----

@@ -283,7 +283,12 @@ Releases
 
 A cluster releases a thread by raising its ``cr_valid`` bit for one cycle with
 the thread on ``cr_thread``, at most one release per cluster per cycle. A
-thread counts as delivered once beat 2 of its header has been sent. A release
+thread counts as delivered once the cluster can have seen beat 2 of its
+header: with beat 2 launched at edge j (on the port after j), a release
+sampled at edge j+2 or later finds the thread delivered, and one sampled at
+j+1 or earlier does not. The port budgets leave no time for a combinational
+answer to beat 2, so a release sampled at j+1 was sent before the header
+arrived. A release
 is accepted only for a delivered thread. It then makes the thread free, and
 the release counter counts it. A release of a thread that is not delivered (a
 free thread, a thread claimed for a header still on its way, or a second
@@ -299,16 +304,20 @@ Thread reclaim
 --------------
 
 A cluster that stops answering is recovered by software: it clears the
-cluster's bit in ``CLUSTER_ENABLE``, resets the cluster, and writes 1 to the
-cluster's bit in ``RECLAIM``. The unit then waits until every header already
+cluster's bit in ``CLUSTER_ENABLE``, writes 1 to the cluster's bit in
+``RECLAIM``, waits for that bit to read 0, resets the cluster and sets the
+enable bit again. The cluster is reset only after the reclaim, because
+headers already dispatched to it are still written during the reclaim. The unit then waits until every header already
 dispatched to the cluster has been sent, forgets the cluster's delivered
 threads, waits until releases already on their way have passed, and sets the
 cluster's free-thread map to all free. The cluster's ``RECLAIM`` bit reads 1
-until then, and ``STATUS.RECLAIM_BUSY`` is 1 while any cluster's is.
-Software then sets the enable bit again. A reclaim request for a cluster whose
+until then, and ``STATUS.RECLAIM_BUSY`` is 1 while any cluster's is. No
+thread of the cluster is claimed while its ``RECLAIM`` bit reads 1, even if
+the enable bit is set again early. A reclaim request for a cluster whose
 enable bit is set is ignored. A release from the cluster after the reclaim is
-an error unless its thread has since been claimed and delivered again, so the
-cluster must not release threads from before its reset.
+an error and frees nothing, as long as no thread of the cluster has been
+claimed and delivered again; the cluster is therefore reset before it is
+enabled.
 
 Registers
 ---------

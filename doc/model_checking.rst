@@ -123,9 +123,9 @@ runs passing:
 ====================  ==========  ===========  ===========  ==========
 Run                   State size  States       Rules fired  Time
 ====================  ==========  ===========  ===========  ==========
-claim protocol        169 bits    628,900      4,581,196    30 s
-tag pipeline, tagger  120 bits    193,296      1,602,592    9 s
-tag pipeline, claim   120 bits    46,290       1,261,175    16 s
+claim protocol        169 bits    628,900      4,581,196    32 s
+tag pipeline, tagger  120 bits    193,296      1,602,592    10 s
+tag pipeline, claim   120 bits    46,290       1,261,175    15 s
 ====================  ==========  ===========  ===========  ==========
 
 Each cover is hit, among them a bad release dropped and counted, a new packet

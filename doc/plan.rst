@@ -176,7 +176,7 @@ release forward     ``cr_`` register checked against 128 delivered bits, driving
 
 The header store is single-port. A header write takes both SRAMs of its bank
 for one cycle and wins over that bank's writer, which waits a cycle. A thread
-counts as delivered from the edge after its beat 2 is launched, so a release
+counts as delivered from the second edge after its beat 2 is launched, so a release
 that the cluster sent before it could have seen beat 2 is refused. Refused
 releases are reported on ``rel_error`` and counted at the top.
 

@@ -1,5 +1,5 @@
 // Release forward. We keep a delivered bit per thread of the eight clusters,
-// set at the edge after beat 2 of the thread's header was launched and
+// set two edges after beat 2 of the thread's header was launched and
 // cleared by an accepted release or a reclaim. A registered release passes
 // to the arbiter only for a delivered thread, and any other is flagged as an
 // error, so a stray release can never free a thread whose header is on its way.
@@ -59,6 +59,28 @@ module pdu_group_release
   assign rel_error = release_valid & ~hit;
   assign rel_thread = release_thread;
 
+  // Deliveries, one edge after the writers report them
+  // Beat 2 launched at edge j is seen by the cluster at j+1, so the earliest
+  // release that answers it is sampled here at j+2. A release sampled at j+1
+  // was sent before the cluster had the header and must be refused.
+  logic [1:0] deliver_valid;
+  logic [3:0] deliver_cluster;
+  logic [7:0] deliver_thread;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deliver_valid <= '0;
+    end
+    else begin
+      deliver_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deliver_cluster <= done_cluster;
+    deliver_thread <= done_thread;
+  end
+
   // Delivered bits
   // A new delivery is applied after the clears, so it wins if both ever meet.
   logic [8*THREADS-1:0] delivered_next;
@@ -74,8 +96,8 @@ module pdu_group_release
       end
     end
     for (int b = 0; b < 2; b++) begin
-      if (done_valid[b]) begin
-        delivered_next[{1'(b), done_cluster[2*b +: 2], done_thread[4*b +: 4]}] = 1'b1;
+      if (deliver_valid[b]) begin
+        delivered_next[{1'(b), deliver_cluster[2*b +: 2], deliver_thread[4*b +: 4]}] = 1'b1;
       end
     end
   end
@@ -93,7 +115,7 @@ module pdu_group_release
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < 2; b++) begin
-        assert (!(done_valid[b] && delivered[{1'(b), done_cluster[2*b +: 2], done_thread[4*b +: 4]}]));
+        assert (!(deliver_valid[b] && delivered[{1'(b), deliver_cluster[2*b +: 2], deliver_thread[4*b +: 4]}]));
       end
     end
   end

@@ -16,6 +16,7 @@ MODEL_RUNS := claim_protocol tag_pipeline_tagger tag_pipeline_claim
 model: $(addprefix model-,$(MODEL_RUNS))
 
 model-tools:
+	@command -v $(RUMUR) >/dev/null || { apt-get update -q && apt-get install -y -q rumur; } >/dev/null
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
 	@command -v $(MODEL_CC) >/dev/null || { echo "model: $(MODEL_CC) not found"; exit 1; }
 	@command -v timeout >/dev/null || { echo "model: timeout not found"; exit 1; }

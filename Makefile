@@ -11,6 +11,8 @@ include flow/flow.mk
 -include flow/pdu_group/stages.mk
 -include flow/dupion_pdu/stages.mk
 -include murphi/model.mk
+-include tests/xcheck/xcheck.mk
+-include flow/pdu_group/backend.mk
 
 .PHONY: test bench early check-floorplan signoff
 

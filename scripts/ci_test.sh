@@ -23,8 +23,9 @@ step() {
   fi
 }
 
-# Reference model
+# Reference model and the four-state reset check of the RTL
 step model-self-test python3 model/pdu_model.py --self-test
+step xcheck-rtl make xcheck-rtl
 
 # Function of both levels, in the background while the flow runs
 ( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants > build/ci/bench-pdu_group.log 2>&1

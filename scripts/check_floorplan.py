@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 # Floorplan and scan rules of a placed level. Run: openroad -python -exit scripts/check_floorplan.py --db DB --level LEVEL
 
 import argparse
@@ -10,7 +9,7 @@ import odb
 
 TARGET_UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 2.0
-TOP_SIGNAL_LAYER = {"pdu_group": "M6"}
+TOP_SIGNAL_LAYER = {"pdu_group": "M6", "dupion_pdu": "M7"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
 SCAN_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -254,11 +253,406 @@ def scan_chains(layout, settings, level):
             yield f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}"
 
 
+# Top level
+# Fixed by the requirements: the fuse bank's keep-out at the top's southeast
+# corner, 50 x 40 um, and the partitions' orientation by quadrant.
+KEEPOUT_UM = (50.0, 40.0)
+MAX_CHANNEL_UM = 12.0
+TOP_CORE_CHAINS = range(32, 39)
+TOP_AXI_CHAINS = range(39, 40)
+PARTITION_CHAINS = 8
+QUADRANT_ORIENT = {("north", "west"): "MX", ("north", "east"): "R180",
+                   ("south", "west"): "R0", ("south", "east"): "MY"}
+TOP_PINS = [
+    (re.compile(r"^(rx|body)_"), "west", ("M4", "M6")),
+    (re.compile(r"^(s_axil_|axi_clk$|axi_rst_n$)"), "east", ("M4", "M6")),
+]
+CLUSTER_WIDTH = {"cw_valid": 1, "cw_addr": 6, "cw_data": 256, "cr_valid": 1, "cr_thread": 4}
+CLUSTERS_NORTH = 16
+
+
+def overlaps(box, x0, y0, x1, y1):
+    return box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax()
+
+
+def keepout_box(layout):
+    width, height = (round(value * layout.dbu) for value in KEEPOUT_UM)
+    die = layout.die
+    return die.xMax() - width, die.yMin(), die.xMax(), die.yMin() + height
+
+
+def partitions(layout):
+    found = [inst for inst in layout.block.getInsts() if inst.getMaster().getName() == "pdu_group"]
+    if len(found) != 4:
+        raise RuntimeError(f"expected 4 pdu_group instances, found {len(found)}")
+    return found
+
+
+def quadrant(layout, box):
+    die = layout.die
+    middle_x = (die.xMin() + die.xMax()) / 2
+    middle_y = (die.yMin() + die.yMax()) / 2
+    return ("north" if (box.yMin() + box.yMax()) / 2 > middle_y else "south",
+            "east" if (box.xMin() + box.xMax()) / 2 > middle_x else "west")
+
+
+def wire_boxes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.layer, shape.shape
+
+
+def top_keepout(layout, settings, level):
+    x0, y0, x1, y1 = keepout_box(layout)
+    print(f"  keep-out x {layout.um(x0):.3f}..{layout.um(x1):.3f}, y {layout.um(y0):.3f}..{layout.um(y1):.3f}")
+    for key, value in (("keepout_width", KEEPOUT_UM[0]), ("keepout_height", KEEPOUT_UM[1])):
+        if float(settings[key]) < value:
+            yield f"settings {key} {settings[key]} is under {value}"
+    for row in layout.block.getRows():
+        if overlaps(row.getBBox(), x0, y0, x1, y1):
+            yield f"row {row.getName()} enters the keep-out"
+    for inst in layout.block.getInsts():
+        if inst.getPlacementStatus() not in ("NONE", "UNPLACED") and overlaps(inst.getBBox(), x0, y0, x1, y1):
+            yield f"instance {inst.getName()} enters the keep-out"
+    for bterm in layout.block.getBTerms():
+        for box in layout.pin_boxes(bterm):
+            if layer_number(box.getTechLayer().getName()) <= 7 and overlaps(box, x0, y0, x1, y1):
+                yield f"pin {bterm.getName()} on {box.getTechLayer().getName()} enters the keep-out"
+    for net in layout.block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer() if not box.isVia() else None
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    layer = via.getBottomLayer() if via is not None else None
+                if layer is None:
+                    raise RuntimeError(f"unreadable supply shape on {net.getName()}")
+                if layer.getType() == "ROUTING" and layer_number(layer.getName()) <= 7 \
+                        and overlaps(box, x0, y0, x1, y1):
+                    yield f"supply shape of {net.getName()} on {layer.getName()} enters the keep-out"
+                    break
+        wire = net.getWire()
+        if wire is not None:
+            for layer, box in wire_boxes(wire):
+                if layer_number(layer.getName()) <= 7 and overlaps(box, x0, y0, x1, y1):
+                    yield f"wire of {net.getName()} on {layer.getName()} enters the keep-out"
+                    break
+
+
+def top_macros(layout, settings, level):
+    placed = []
+    for inst in layout.block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        name = inst.getName()
+        box = inst.getBBox()
+        if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+            yield f"{name} is not placed"
+            continue
+        if inst.getMaster().getName() == "pdu_group":
+            want = QUADRANT_ORIENT[quadrant(layout, box)]
+            if inst.getOrient() != want:
+                yield f"{name} in the {' '.join(quadrant(layout, box))} is {inst.getOrient()}, not {want}"
+        elif inst.getOrient() not in ("R0", "MY"):
+            yield f"{name} is {inst.getOrient()}, not R0 or MY"
+        core = layout.core
+        if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+            yield f"{name} leaves the core"
+        for other, other_box in placed:
+            if overlaps(box, other_box.xMin(), other_box.yMin(), other_box.xMax(), other_box.yMax()):
+                yield f"{name} overlaps {other}"
+        placed.append((name, box))
+    quadrants = sorted(quadrant(layout, inst.getBBox()) for inst in partitions(layout))
+    if quadrants != sorted(QUADRANT_ORIENT):
+        yield f"partitions do not fill the four quadrants: {quadrants}"
+
+
+def top_channels(layout, settings, level):
+    for side in ("north", "south"):
+        row = sorted((inst.getBBox() for inst in partitions(layout)
+                      if quadrant(layout, inst.getBBox())[0] == side), key=lambda box: box.xMin())
+        if len(row) != 2:
+            yield f"{len(row)} partitions on the {side} side"
+            continue
+        channel = row[1].xMin() - row[0].xMax()
+        print(f"  {side} channel {layout.um(channel):.3f} um")
+        if channel <= 0 or channel > round(MAX_CHANNEL_UM * layout.dbu):
+            yield f"{side} channel is {layout.um(channel):.3f} um, not within 0..{MAX_CHANNEL_UM}"
+
+
+def cluster_of(name):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    if not match or match.group(1) not in CLUSTER_WIDTH:
+        return None
+    return int(match.group(2)) // CLUSTER_WIDTH[match.group(1)]
+
+
+def partition_pin_of(net, hops=6):
+    # Through port and repair buffers
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().getName() == "pdu_group":
+            return iterm
+    if hops == 0:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not SCAN_BUFFER.match(inst.getMaster().getName()):
+            continue
+        for other in inst.getITerms():
+            if other.getNet() is None or other.getNet() == net or other.getSigType() != "SIGNAL":
+                continue
+            found = partition_pin_of(other.getNet(), hops - 1)
+            if found is not None:
+                return found
+    return None
+
+
+def top_pin_sides(layout, settings, level):
+    counts = {}
+    spine = sorted((inst.getBBox() for inst in partitions(layout) if quadrant(layout, inst.getBBox())[1] == "west"),
+                   key=lambda box: box.yMin())
+    spine_y0, spine_y1 = spine[0].yMax(), spine[1].yMin()
+    east = sorted((inst.getBBox() for inst in partitions(layout) if quadrant(layout, inst.getBBox())[1] == "east"),
+                  key=lambda box: box.yMin())
+    gap_y0, gap_y1 = east[0].yMax(), east[1].yMin()
+    for bterm in layout.block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        boxes = list(layout.pin_boxes(bterm))
+        if not boxes:
+            yield f"{name} has no pin"
+            continue
+        box = boxes[0]
+        layer = box.getTechLayer().getName()
+        edge = layout.edge_of(box)
+        for pattern, want, layers in TOP_PINS:
+            if pattern.match(name):
+                counts[want] = counts.get(want, 0) + 1
+                if edge != want or layer not in layers:
+                    yield f"{name} is on {layer} at the {edge} edge, not {want} on {'/'.join(layers)}"
+                low, high = (spine_y0, spine_y1) if want == "west" else (gap_y0, gap_y1)
+                if box.yMin() < low or box.yMax() > high:
+                    yield f"{name} lies outside the spine's side of the {want} edge"
+        cluster = cluster_of(name)
+        if cluster is not None:
+            want = "north" if cluster < CLUSTERS_NORTH else "south"
+            counts[want] = counts.get(want, 0) + 1
+            if edge != want or layer not in ("M3", "M5"):
+                yield f"{name} (cluster {cluster}) is on {layer} at the {edge} edge, not {want} on M3/M5"
+            pin = partition_pin_of(bterm.getNet())
+            if pin is None:
+                yield f"{name} reaches no partition pin"
+                continue
+            pin_box = pin.getBBox()
+            offset = abs((box.xMin() + box.xMax()) - (pin_box.xMin() + pin_box.xMax())) / 2
+            if offset > 0.048 * layout.dbu:
+                yield f"{name} stands {layout.um(offset):.3f} um off its partition pin"
+    print(f"  pins by edge: {counts}")
+    for edge in ("west", "east", "north", "south"):
+        if not counts.get(edge):
+            yield f"no ports checked on the {edge} edge"
+
+
+def top_routing_layers(layout, settings, level):
+    top = layer_number(TOP_SIGNAL_LAYER[level])
+    for key in ("min_routing_layer", "max_routing_layer"):
+        if layer_number(settings[key]) > top:
+            yield f"settings {key} {settings[key]} is above {TOP_SIGNAL_LAYER[level]}"
+    supply_layers = {}
+    for bterm in layout.block.getBTerms():
+        for box in layout.pin_boxes(bterm):
+            layer = box.getTechLayer().getName()
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                supply_layers.setdefault(bterm.getName(), set()).add(layer)
+            elif layer_number(layer) > top:
+                yield f"pin {bterm.getName()} is on {layer}"
+    for net_name in ("VDD", "VSS"):
+        net = layout.block.findNet(net_name)
+        if net is None:
+            yield f"no supply net {net_name}"
+            continue
+        layers = set()
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    layers.add(box.getTechLayer().getName())
+        print(f"  {net_name} straps on {sorted(layers)}, pins on {sorted(supply_layers.get(net_name, []))}")
+        for need in ("M7", "M8", "M9"):
+            if need not in layers:
+                yield f"{net_name} has no {need} straps"
+        if supply_layers.get(net_name) != {"M9"}:
+            yield f"{net_name} pins are on {sorted(supply_layers.get(net_name, []))}, not M9"
+    for net in layout.block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        for layer, box in wire_boxes(net.getWire()):
+            if layer_number(layer.getName()) > top:
+                yield f"signal wire of {net.getName()} on {layer.getName()}"
+                break
+
+
+def top_bands(layout, settings):
+    # Port-buffer bands: north of the north partitions, south of the
+    # southwest one, and under the southeast one west of the keep-out.
+    halo = round(float(settings["macro_halo"]) * layout.dbu)
+    core = layout.core
+    boxes = {quadrant(layout, inst.getBBox()): inst.getBBox() for inst in partitions(layout)}
+    north = boxes[("north", "west")]
+    southwest = boxes[("south", "west")]
+    southeast = boxes[("south", "east")]
+    keep_x0 = keepout_box(layout)[0]
+    return {
+        "north": (core.xMin(), north.yMax() + halo, core.xMax(), core.yMax()),
+        "south": (core.xMin(), core.yMin(), southwest.xMax(), southwest.yMin() - halo),
+        "escape": (southeast.xMin(), core.yMin(), keep_x0, southeast.yMin() - halo),
+    }
+
+
+def top_utilization(layout, settings, level):
+    bands = top_bands(layout, settings)
+    area = dict.fromkeys(["logic", *bands], 0.0)
+    used = dict.fromkeys(["logic", *bands], 0.0)
+
+    def clip(box, x0, y0, x1, y1):
+        width = min(box[2], x1) - max(box[0], x0)
+        height = min(box[3], y1) - max(box[1], y0)
+        return width * height if width > 0 and height > 0 else 0.0
+
+    for row in layout.block.getRows():
+        box = row.getBBox()
+        rest = box.dx() * box.dy()
+        for name, band in bands.items():
+            part = clip(band, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            area[name] += part
+            rest -= part
+        area["logic"] += rest
+    for inst in layout.block.getInsts():
+        master = inst.getMaster()
+        if master.getName() == "pdu_group" or FILL.match(master.getName()) or master.getType() == "CORE_SPACER":
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        where = next((name for name, band in bands.items() if clip(band, x, y, x + 1, y + 1) > 0), "logic")
+        cell_area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            area[where] += cell_area
+        used[where] += cell_area
+    for name in area:
+        print(f"  {name}: {layout.area_um2(used[name], 1):.1f} of {layout.area_um2(area[name], 1):.1f} um2,"
+              f" {100.0 * used[name] / area[name]:.2f}%")
+    percent = 100.0 * used["logic"] / area["logic"]
+    if abs(percent - TARGET_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        yield (f"top logic utilization {percent:.2f}% is outside {TARGET_UTILIZATION_PCT}"
+               f" +/- {UTILIZATION_TOLERANCE_PCT}%")
+
+
+def driver_port(net, through):
+    # The port behind a net, through buffers and clock gates
+    for _ in range(8):
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not through.match(drivers[0].getInst().getMaster().getName()):
+            return None
+        inst = drivers[0].getInst()
+        source = inst.findITerm("CLK") if inst.getMaster().getName().startswith("ICG") else None
+        if source is None:
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+            if len(inputs) != 1:
+                return None
+            source = inputs[0]
+        net = source.getNet()
+        if net is None:
+            return None
+    return None
+
+
+def top_scan_chains(layout, settings, level):
+    block = layout.block
+    clock_gate = re.compile(r"^ICG")
+    domain = {}
+    first_stages = set()
+    for inst in block.getInsts():
+        if not SCAN_FLOP.match(inst.getMaster().getName()):
+            continue
+        domain[inst.getName()] = driver_port(inst.findITerm("CLK").getNet(), re.compile(r"^(ICG|BUF|CKBUF|HB)"))
+        if driver_port(inst.findITerm("D").getNet(), SCAN_BUFFER) in ("rst_n", "axi_rst_n"):
+            first_stages.add(inst.getName())
+    unknown = [name for name, port in domain.items() if port not in ("clk", "axi_clk")]
+    if unknown:
+        yield f"{len(unknown)} scan flops on no known clock, e.g. {unknown[:3]}"
+    if len(first_stages) != 2:
+        yield f"expected two synchronizer first stages, found {sorted(first_stages)}"
+    seen = set()
+    lengths = {}
+    for chain in [*TOP_CORE_CHAINS, *TOP_AXI_CHAINS]:
+        scan_in = block.findBTerm(f"scan_in[{chain}]")
+        scan_out = block.findBTerm(f"scan_out[{chain}]")
+        if scan_in is None or scan_out is None or scan_in.getNet() is None or scan_out.getNet() is None:
+            yield f"chain {chain} has no scan_in or scan_out port net"
+            continue
+        net, out_net = scan_in.getNet(), scan_out.getNet()
+        flops = []
+        while True:
+            step = next_on_chain(net, out_net)
+            if len(step) != 1:
+                yield f"chain {chain} breaks or forks after {len(flops)} flops at net {net.getName()}"
+                flops = None
+                break
+            if step[0] == "out":
+                break
+            flop = step[0]
+            if flop.getName() in seen:
+                yield f"chain {chain} loops at {flop.getName()}"
+                flops = None
+                break
+            seen.add(flop.getName())
+            flops.append(flop.getName())
+            net = flop.findITerm("QN").getNet()
+        if not flops:
+            continue
+        lengths[chain] = len(flops)
+        want = "axi_clk" if chain in TOP_AXI_CHAINS else "clk"
+        strays = [name for name in flops if domain.get(name) != want]
+        if strays:
+            yield f"chain {chain} ({want}) holds {len(strays)} flops of another domain, e.g. {strays[:2]}"
+        if flops[-1] in first_stages:
+            yield f"chain {chain} ends on the synchronizer first stage {flops[-1]}"
+    print(f"  top chains {lengths}, {len(domain)} scan flops")
+    core = [lengths[chain] for chain in TOP_CORE_CHAINS if chain in lengths]
+    if core and max(core) - min(core) > 1:
+        yield f"core chains are unbalanced: {core}"
+    missing = set(domain) - seen
+    if missing:
+        yield f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}"
+    by_name = {inst.getName(): inst for inst in partitions(layout)}
+    for group in range(4):
+        inst = by_name.get(f"u_group{group}")
+        if inst is None:
+            yield f"no partition u_group{group}"
+            continue
+        for chain in range(PARTITION_CHAINS):
+            port = group * PARTITION_CHAINS + chain
+            for bus in ("scan_in", "scan_out"):
+                bterm = block.findBTerm(f"{bus}[{port}]")
+                pin = partition_pin_of(bterm.getNet()) if bterm is not None and bterm.getNet() is not None else None
+                if pin is None or pin.getInst() != inst or pin.getMTerm().getName() != f"{bus}[{chain}]":
+                    yield f"{bus}[{port}] does not reach u_group{group}/{bus}[{chain}]"
+
+
 LEVEL_RULES = {
     "pdu_group": [utilization, macros, partition_pins, routing_layers, scan_chains],
+    "dupion_pdu": [top_keepout, top_macros, top_channels, top_pin_sides, top_routing_layers,
+                   top_utilization, top_scan_chains],
 }
 SETTINGS = {
     "pdu_group": "flow/pdu_group/settings.tcl",
+    "dupion_pdu": "flow/dupion_pdu/settings.tcl",
 }
 
 
@@ -275,7 +669,7 @@ def main():
     layout = Layout(args.db)
     failures = 0
     for rule in LEVEL_RULES[args.level]:
-        if rule is scan_chains and args.unstitched:
+        if rule in (scan_chains, top_scan_chains) and args.unstitched:
             print(f"NOT RUN {rule.__name__}: the database is not stitched yet")
             continue
         print(f"{rule.__name__}")

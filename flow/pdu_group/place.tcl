@@ -3,6 +3,7 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/checks.tcl
 source $flow_dir/pdu_group/settings.tcl
 set_thread_count 4
 
@@ -13,7 +14,7 @@ file mkdir $out_dir/reports
 read_kit_lefs
 read_kit_liberty slow
 read_db $out_dir/2_floorplan.odb
-read_sdc $::env(SDC)
+read_sdc_checked $::env(SDC)
 set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -33,6 +34,9 @@ puts "global placement: [expr {[clock seconds] - $start}] s"
 scan_stitch $chain_count
 puts "scan chains: [scan_trace $chain_count]"
 global_connect
+check_constraints_clean
+check_macros_legal
+check_supplies_connected
 write_stage $out_dir/3_1_gpl.odb
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
   exit

@@ -14,7 +14,7 @@ group_openroad = $(GROUP_ENV) openroad -exit -no_init -threads $(NUM_CORES) -log
 	$(FLOW_DIR)/pdu_group/$(1) > /dev/null 2>&1 || { tail -20 $(GROUP_DIR)/logs/$(2).log; exit 1; }
 
 $(eval $(call content_stamp,$(GROUP_DIR)/floorplan.stamp,$(GROUP_SCRIPTS) $(FLOW_DIR)/pdu_group/floorplan.tcl,$(FLOW_HOME) $(GROUP_OPENROAD)))
-$(eval $(call content_stamp,$(GROUP_DIR)/place.stamp,$(GROUP_SCRIPTS) $(FLOW_DIR)/pdu_group/place.tcl $(FLOW_DIR)/common/scan.tcl,$(FLOW_HOME) $(GROUP_OPENROAD)))
+$(eval $(call content_stamp,$(GROUP_DIR)/place.stamp,$(GROUP_SCRIPTS) $(FLOW_DIR)/pdu_group/place.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/checks.tcl,$(FLOW_HOME) $(GROUP_OPENROAD)))
 
 $(GROUP_DIR)/2_floorplan.odb: $(GROUP_DIR)/floorplan.stamp $(GROUP_DIR)/1_synth.v
 	mkdir -p $(GROUP_DIR)/logs

@@ -177,3 +177,202 @@ is on the south edge on M3 or M5 and outside the pin-free 50 um, every
 north edge, the routing layers of the settings, every pin and the power grid
 stop at M6, and the eight chains run from ``scan_in[k]`` to ``scan_out[k]``
 with lengths within one flop and every scan flop on a chain.
+
+Top level dupion_pdu
+--------------------
+
+The top holds the four placements of ``pdu_group`` around a spine that runs
+east to west through the middle of the die. The partitions' cluster pins face
+the north and south die edges, and their hub pins (``hb_``, ``rel_``,
+``done_``, ``reclaim``) face the spine at the end nearest the centre, where
+the arbiter and the header bus register sit. The packet streams enter on the
+west edge, so the cutter, parser, hash and tagger run from west to east along
+the spine towards that hub. The register file and the AXI4-Lite pins sit at
+the spine's east end. The scripts are ``flow/dupion_pdu/floorplan.tcl`` and
+``flow/dupion_pdu/place.tcl``, with their settings in
+``flow/dupion_pdu/settings.tcl``. ``make place-dupion_pdu`` writes a picture
+of the placed top to ``build/dupion_pdu/3_place.png``.
+
+The top reads the partition through views written from the partition's
+latest database by ``flow/common/views.tcl`` (``make views-pdu_group``): an
+abstract LEF and a Liberty timing model for each corner, each corner in a
+session of its own. The timing model is written from the partition's SDC
+without ``set_driving_cell``, which would otherwise be counted into every arc.
+
+Outline
+^^^^^^^
+
+Every size is computed by the floorplan script from the partition's LEF and
+the top's port list, so the top follows the partition when it changes. The
+figures below are for a partition of 176.688 x 111.240 um.
+
+The spine's height is set by the west edge. The 1,222 ``rx_`` and ``body_``
+pins go on M4 and M6 at two tracks' spacing (0.096 um on M4, 0.128 um on M6),
+which is 18.23 pins per um, so they need 67.04 um. The west edge also carries
+49 other pins (``clk``, ``rst_n``, ``scan_en``, the 32 scan ports of P0 and P2
+and the 14 of the top's own core chains), another 2.69 um. With 3 um of
+clearance at each end the spine is 75.72 um, rounded up to 75.87 um (281
+rows).
+
+==============================================  =====================================
+Dimension                                       Value
+==============================================  =====================================
+Band between P0, P1, P2 and their die edge      6 um, on the row grid 6.21 um
+P3's height above the south edge                40 um keep-out + 6 um band = 46.17 um
+Channel between the two partitions of a row     at most 12 um (11.97 um)
+West and east margin of the partitions          2 um (2.016 and 2.052 um)
+Die height                                      2 x 6.21 + 2 x 111.24 + 75.87 = 310.77 um
+Die width                                       2 x 176.688 + 12 + 2 x 2 = 369.414 um
+Core margin on every side                       1.08 um
+Fuse keep-out                                   x 319.414 to 369.414, y 0 to 40 um
+==============================================  =====================================
+
+The die is 1.19:1. The core width is rounded up to the 0.054 um site, and the
+die height is a whole number of rows. The gap between P3 and P1, which the
+spine continues through to the east edge, is 35.91 um. It doesn't depend on
+the partition's height: P1's lower edge and P3's upper edge both move with
+it, so the gap stays at twice the band plus the spine minus P3's 46.17 um.
+
+Partitions
+^^^^^^^^^^
+
+The instances are found by master name. Each orientation keeps the cluster
+pins on the die edge and turns the hub end towards the centre.
+
+===========  ========  ======  ====================  =============================================
+Instance     Place     Orient  Origin (um)           Cluster pins
+===========  ========  ======  ====================  =============================================
+u_group0     P0, NW    MX      2.016, 193.320        north edge, clusters 0 to 7
+u_group1     P1, NE    R180    190.674, 193.320      north edge, clusters 8 to 15
+u_group2     P2, SW    R0      2.016, 6.210          south edge, clusters 16 to 23
+u_group3     P3, SE    MY      190.674, 46.170       south edge, clusters 24 to 31
+===========  ========  ======  ====================  =============================================
+
+P3's pin-free 50 um lies at its east end, over the fuse keep-out, and its last
+cluster pin is 2 um west of the keep-out, so its cluster wires drop straight
+down to the south edge through the band under it.
+
+The partition's pins alternate M3 (0.036 um pitch, offset 0.009 um) and M5
+(0.048 um, offset 0.012 um). An unmirrored copy at a multiple of 0.144 um has
+both on the top's tracks. A copy mirrored in x cannot have both: for M3 its
+origin plus width must be 0.018 um modulo 0.036 um, for M5 0.024 um modulo
+0.048 um, and the two differ by 6 nm. P1 and P3 are therefore aligned for
+M3, and their 1,435 M5 pins each stand 6 nm off track. Moving every
+partition pin to one of the two layers, or to positions that are on track in
+both orientations, would remove this.
+
+Sequence table
+^^^^^^^^^^^^^^
+
+The four fakeregfile_128x64 of the tagger (8.36 x 33.6 um, found by master
+name, all under ``u_header``) stand in one row on the south side of the
+spine, 4 um above P2, so the spine's upper 38 um stays open for the data
+flow to the hub. Their pins are all on the west edge in R0. The row reads MY,
+R0, MY, R0 from the west, with a 10 um channel in each facing pair, so every
+pin edge faces a channel of tagger logic. The row ends 12 um west of P2's
+``hb_`` pins (which start at x = 132.96 um), at x 67.52 to 120.96 um, so it
+leaves the hub pins free.
+
+Pins
+^^^^
+
+==========  ===================================  ============================================
+Edge        Pins                                 Placement
+==========  ===================================  ============================================
+west        ``rx_*``, ``body_*``                 M4 and M6, two tracks apart, each ``rx_``
+                                                 bit next to the ``body_`` bit of its lane,
+                                                 y 120.52 to 190.29 um with the other west pins
+west        ``clk``, ``rst_n``, ``scan_en``,     in the same run, P2's scan ports below the
+            scan ports of P0, P2 and chains      streams, the rest above
+            32 to 38
+east        ``s_axil_*``, ``axi_clk``,           M4 and M6, centred in the gap between P3
+            ``axi_rst_n``, chain 39, scan        and P1, y 171.47 to 179.29 um
+            ports of P1 and P3
+north       ``cw_*``, ``cr_*`` of clusters       straight above the partition pin, on its
+            0 to 15                              layer and track
+south       ``cw_*``, ``cr_*`` of clusters       straight below the partition pin
+            16 to 31
+==========  ===================================  ============================================
+
+Power grid
+^^^^^^^^^^
+
+==========  ============  =========  ==========================================
+Layer       Width (um)    Pitch      Use
+==========  ============  =========  ==========================================
+M1, M2      0.018         0.54       rails following the rows
+M7          0.544         7.2        straps over the whole core, VDD and VSS
+                                     0.544 um apart
+M8, M9      1.6           21.6       mesh, VDD and VSS 1.6 um apart, M9 as pins
+M5, M6      0.12, 0.288   2.7, 5.4   register file grids, onto their M4 bars
+==========  ============  =========  ==========================================
+
+The M7 pitch is under a register file's width, so both nets cross every one
+of them. The partitions' supply pins are their M6 straps, which the M7 straps
+cross and reach through V6 with a cut pitch of 0.078 um. The M8 to M9 vias use
+a cut pitch of 0.114 um, and M2 reaches M7 through a via stack wherever a
+rail crosses an M7 strap. M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm
+per square) with ``set_layer_rc``. In the fuse keep-out the rows are
+shortened and M1 to M7 are obstructed, so only the M8 and M9 mesh passes over
+it. The floorplan script ends with ``check_power_grid`` on both nets.
+
+Placement and utilization
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every port gets a BUFx2 (``buffer_ports``). After global placement the
+cluster port buffers are fenced into three bands: north of P0 and P1, south of
+P2, and the escape band under P3 west of the keep-out. The bands stop at the
+partitions' 1.08 um halo and hold nothing else. The fences are set after
+global placement, because global placement counts every tap of the design as
+fixed area inside each region and then diverges. The rest of the top's logic
+is placed in the spine, its east arm and the channels.
+
+Utilization is counted as for the partition (cells with taps, plus macros,
+over the row area), for the logic region and for each band on its own. These
+are the figures of the first placement.
+
+===========  ===========  ===========  ===========
+Region       Rows (um2)   Used (um2)   Utilization
+===========  ===========  ===========  ===========
+Logic        22,149.8     6,872.1      31.0%
+North band   1,487.4      316.9        21.3%
+South band   719.4        158.5        22.0%
+Escape band  5,665.7      172.7        3.0%
+===========  ===========  ===========  ===========
+
+The logic region is well under the 52% target. Its size comes from the
+west-edge pins (the spine's height) and from the partitions (the die's
+width), not from the top's logic, which is about 6,900 um2 with its 9,961
+port buffers. The escape band is mostly empty because P3's 2,144 cluster
+port buffers need only 173 um2, but the band has to be 46 um tall to lift P3
+above the keep-out.
+
+Scan
+^^^^
+
+The top's flops are swapped to SDFH before global placement and stitched
+after it, as in the partition, into chains of their own ports: the 7,004
+core-domain flops into chains 32 to 38 (1,000 or 1,001 each) and the 272
+AXI-domain flops into chain 39. A flop's domain is found by following its
+clock pin back through clock gates to ``clk`` or ``axi_clk``. No chain ends
+on the first stage of a reset synchronizer, found as the flop whose D comes
+from ``rst_n`` or ``axi_rst_n``. The partitions' chains ``scan_in[8g+7:8g]``
+run from the top's ports straight to partition g's pins.
+
+Checks
+^^^^^^
+
+``make check-floorplan-dupion_pdu`` runs ``scripts/check_floorplan.py`` at the
+top level on ``3_place.odb`` (or on ``TOP_CHECK_DB``). It fails when a row,
+an instance, a pin below M8 or a supply or signal shape on M1 to M7 enters
+the 50 x 40 um keep-out at the die's southeast corner, when a partition's
+orientation doesn't match its quadrant or a register file isn't R0 or MY,
+when a channel between the partitions of a row is over 12 um, when a
+``rx_``, ``body_``, ``s_axil_`` or cluster port is on the wrong edge or
+layer, or a cluster port is more than one M5 track from its partition pin,
+when the settings, a pin or a signal wire go above M7 or either supply lacks
+M7, M8 and M9 straps with M9 pins, when the logic region is outside 52% plus
+or minus 2 points, and when the top's chains break, mix the clock domains,
+end on a synchronizer's first stage, differ by more than one flop among the
+core chains, or leave a scan flop out, or a partition's scan port doesn't
+reach its pin.

@@ -1,0 +1,40 @@
+# dupion_pdu settings by stage
+
+# outline
+set core_margin 1.08
+set side_margin 2.0
+set cluster_band 6.0
+set partition_channel 12.0
+set keepout_width 50.0
+set keepout_height 40.0
+set pin_clearance 3.0
+
+# partitions
+set partition_master pdu_group
+set quadrant_orients {NW MX NE R180 SW R0 SE MY}
+set clusters_per_edge 16
+set partition_chains 8
+
+# macros
+set macro_halo 1.08
+set sram_channel 10.0
+set sram_hub_gap 12.0
+set sram_lift 4.0
+
+# taps
+set tap_distance 25
+
+# grid
+set m7_pitch 7.2
+set m7_width 0.544
+set upper_pitch 21.6
+set upper_width 1.6
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set chain_count 8
+set first_chain 32
+set place_density 0.55

@@ -13,6 +13,9 @@ include flow/flow.mk
 -include murphi/model.mk
 -include tests/xcheck/xcheck.mk
 -include flow/pdu_group/backend.mk
+-include flow/dupion_pdu/backend.mk
+-include tests/scan/scan.mk
+-include tests/flat/flat.mk
 
 .PHONY: test bench early check-floorplan signoff
 

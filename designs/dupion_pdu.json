@@ -52,7 +52,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "dupion_pdu_tb",
+    "files": [
+      "tb/dupion_pdu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=exhaust",
+      "+test=rows",
+      "+test=registers",
+      "+test=reclaim",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=mixed +seed=2",
+      "+test=reset_both +seed=3"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pdu_model.py",
   "macros": [

@@ -25,7 +25,49 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "dupion_pdu_tb",
+    "files": [
+      "rtl/common/pdu_reset_sync.sv",
+      "rtl/top/dupion_pdu.sv",
+      "rtl/top/pdu_arbiter.sv",
+      "rtl/top/pdu_arbiter_cluster.sv",
+      "rtl/top/pdu_arbiter_first.sv",
+      "rtl/top/pdu_arbiter_reclaim.sv",
+      "rtl/top/pdu_arbiter_select.sv",
+      "rtl/top/pdu_flow_hash.sv",
+      "rtl/top/pdu_header_path.sv",
+      "rtl/top/pdu_ingress.sv",
+      "rtl/top/pdu_parser.sv",
+      "rtl/top/pdu_regs.sv",
+      "rtl/top/pdu_regs_axil.sv",
+      "rtl/top/pdu_regs_counters.sv",
+      "rtl/top/pdu_tagger.sv",
+      "tb/dupion_pdu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=exhaust",
+      "+test=rows",
+      "+test=registers",
+      "+test=reclaim",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=mixed +seed=2",
+      "+test=reset_both +seed=3"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pdu_model.py",
   "macros": [

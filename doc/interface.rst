@@ -351,13 +351,15 @@ Offset   Name               Type  Reset         Description
 
 The counters are 32 bits and wrap. They live in the core domain and add the
 number of events in each core cycle (up to 32 releases and 8 completed headers
-can occur in one cycle). Events reach a counter four ``clk`` edges after
-they occur at the ports, so a read taken at an ``axi_clk`` edge E returns the
-events of the cycles that ended at E-4 or earlier. A write of 1 to
+can occur in one cycle). A read taken at ``axi_clk`` edge E returns
+the headers whose beat 2 was on the ``cw_`` port in a cycle that ended at E-4
+or earlier, and the releases, accepted or dropped, whose ``cr_valid`` was
+sampled at edge E-5 or earlier. Releases take one edge more because they pass
+the partition's input register first. A write of 1 to
 ``CONTROL.COUNTER_CLEAR`` clears every counter at exactly one point. With the
-write taking place at ``axi_clk`` edge W, the events of the ``clk`` cycles
-that end at W+1 and earlier are dropped, and every event from the cycle that
-ends at W+2 on is counted. A read taken at edge W returns the old count, and a
+write taking place at ``axi_clk`` edge W, the headers of the ``clk`` cycles
+that end at W+1 and earlier and the releases sampled at W and earlier are
+dropped, and every later event is counted. A read taken at edge W returns the old count, and a
 read taken at any later edge returns the events counted since the clear. The
 clear has no effect on the order tag or the sequence table.
 

@@ -22,7 +22,7 @@ changed, and the test or run that covers it.
      - high
      - The bypass compares ``bucket[9:1]``, keeps the whole 64-bit row last
        written and forwards it on a match.
-     - bench run ``test=buckets``; tagger pipeline model
+     - bench run ``test=rows``; tag pipeline model
    * - R2
      - A clear under traffic sweeps the write ports while packets admitted up
        to three cycles earlier still need them, and packets still in the skid
@@ -30,7 +30,7 @@ changed, and the test or run that covers it.
      - high
      - A clear blocks admission at the claim stage, drains E1 to E4, then
        sweeps, with a busy bit. The reset sweep is the same sequence.
-     - bench run ``test=clear``; tagger pipeline model
+     - bench run ``test=rows`` (two clears); tag pipeline model
    * - R3
      - With ``body_tready`` registered, the body output register cannot know
        whether the beat it launched was taken: beats are doubled, dropped, or
@@ -44,14 +44,14 @@ changed, and the test or run that covers it.
        two-track spacing on M4 and M6; the first spine reached it over 52 um.
      - high
      - The spine is 76 um high and the top about 386 x 320 um.
-     - top floorplan check
+     - top floorplan check (pin sides); west pins span 67 um of a 75.9 um spine
    * - R5
      - About 9,900 top ports need a buffer each, and a 2 um strip between
        the partitions and the die edge cannot hold them.
      - medium
      - 6 um bands along the north and south edges; the top's size is taken
        from its first synthesis and placement.
-     - top placement record
+     - top placement: 9,961 port buffers, 8,576 of them fenced in the bands at 21-22%
    * - R6
      - A cluster wrongly releases a thread whose header is still on its way;
        the release is accepted, the thread is claimed again and the first
@@ -59,7 +59,7 @@ changed, and the test or run that covers it.
      - medium
      - A delivered bit per thread in each partition; any other release is
        dropped before ``rel_`` and counted as an error.
-     - bench run ``test=bad_release``; claim protocol model
+     - bench run ``test=exhaust``; claim protocol model
    * - R7
      - ``rx_tready`` stays high for a cycle after the reset has reached the
        logic behind it, so a segment is accepted at the edge that resets it.
@@ -68,21 +68,21 @@ changed, and the test or run that covers it.
        the logic resets from one register after it. Gating with the first
        synchronizer stage, as first proposed, would put a possibly metastable
        flop output into logic.
-     - bench run ``test=resets``
+     - bench runs ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
    * - R8
      - ``rst_n`` alone frees every thread while a cluster still runs its old
        packet; the old release later frees the new claim.
      - medium
      - ``rst_n`` only together with the clusters' thread-state reset (integration
        notes); reclaim frees a disabled cluster once its occupancy is zero.
-     - bench runs ``test=resets`` and ``test=reclaim``
+     - bench runs ``test=reset_core`` and ``test=reclaim``
    * - R9
      - An ``axi_clk`` counter sees a core-rate strobe every other cycle and
        counts 500 of 1,000 packets.
      - medium
      - Counters in the core domain, adding each cycle's events, read
        synchronously, cleared at one core edge.
-     - bench run ``test=counters``
+     - bench runs ``test=exhaust`` and ``test=registers``
    * - R10
      - One source point per bump overstates the top's IR drop (1.7% against
        the top's 1.4% share).
@@ -114,4 +114,4 @@ changed, and the test or run that covers it.
      - medium
      - The NPU resets the ingress source and the body receiver with
        ``rst_n`` (interface specification and integration notes).
-     - bench run ``test=resets`` (the bench resets its source with ``rst_n``)
+     - bench run ``test=reset_core`` (the bench resets its source with ``rst_n``)

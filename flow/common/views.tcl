@@ -37,9 +37,20 @@ if {[regexp -line {^\s*set_driving_cell} [read $sdc]]} {
   error "$::env(VIEW_SDC) sets a driving cell"
 }
 close $sdc
+# The database has its clock tree, so the clock is propagated. The model's
+# clock-to-output and checks then hold the tree's real latency, and its
+# clock-tree path, which the top's tree builder balances against, is the
+# measured insertion delay.
+set ::clock_tree_built 1
+set spef [file rootname $::env(ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  set_kit_rc
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 read_sdc $::env(VIEW_SDC)
-set_kit_rc
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "wrote $view_dir/${design}_$corner.lib"

@@ -9,12 +9,17 @@ OPENROAD_TOOL = $(shell openroad -version 2>&1 | tail -1)
 # Partition views
 # Each corner runs in a session of its own. The timing model is written from
 # the partition's SDC without set_driving_cell.
-VIEW_SOURCE := $(BUILD_DIR)/pdu_group/3_place.odb
+# The views come from the partition's latest database with a clock tree:
+# 4_cts until 6_final exists, or the stage given on the command line. The top
+# balances its tree to the latency in the slow view, so a top built on 4_cts
+# views must be rebuilt once the partition is finished.
+PARTITION_VIEW_STAGE ?= $(if $(wildcard $(BUILD_DIR)/pdu_group/6_final.odb),6_final,4_cts)
+VIEW_SOURCE := $(BUILD_DIR)/pdu_group/$(PARTITION_VIEW_STAGE).odb
 VIEW_CORNERS := slow fast typical
 VIEW_SCRIPTS := $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/libraries.tcl \
 	$(PROJECT_DIR)/constraints/pdu_group.sdc $(FLOW_DIR)/dupion_pdu/stages.mk
 
-$(eval $(call content_stamp,$(VIEW_DIR)/views.stamp,$(VIEW_SCRIPTS),$(FLOW_HOME) $(OPENROAD_TOOL)))
+$(eval $(call content_stamp,$(VIEW_DIR)/views.stamp,$(VIEW_SCRIPTS),$(FLOW_HOME) $(OPENROAD_TOOL) $(PARTITION_VIEW_STAGE)))
 
 $(VIEW_DIR)/pdu_group.lef: $(VIEW_DIR)/views.stamp $(VIEW_SOURCE)
 	mkdir -p $(VIEW_DIR)

@@ -27,7 +27,7 @@ set tap_distance 25
 # grid
 set m7_pitch 7.2
 set m7_width 0.544
-set upper_pitch 21.6
+set upper_pitch 14.4
 set upper_width 1.6
 
 # routing

@@ -16,6 +16,7 @@ include flow/flow.mk
 -include flow/dupion_pdu/backend.mk
 -include tests/scan/scan.mk
 -include tests/flat/flat.mk
+-include tests/targets/targets.mk
 
 .PHONY: test bench early check-floorplan signoff
 

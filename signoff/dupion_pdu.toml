@@ -1,4 +1,4 @@
-include = "signoff/dupion_pdu.limits.toml"
+include = ["signoff/dupion_pdu.limits.toml", "signoff/dupion_pdu.power.toml"]
 design = "designs/dupion_pdu.json"
 patience = 4
 related_clocks = [["core_clk", "axi_clk"]]

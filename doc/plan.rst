@@ -211,6 +211,68 @@ Reset          Chain                                                   Minimum
 What each reset does alone, and what it discards, is stated in the interface
 specification, section Clocks and resets.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Packets enter on the west edge, run east
+along the spine through the cutter, parser, hash and tagger to the hub at the
+centre, where the arbiter and the header bus register sit, and leave through
+the four partitions to the clusters on the north and south edges. The
+document Dupion-PDU floorplan derives every size; the main figures are these.
+
+==========================  ======================================================
+Item                        Value and reason
+==========================  ======================================================
+Partition                   176.7 x 111.2 um, 1.6:1, from 52% utilization of its
+                            synthesized cells, scan swap, taps and 6 SRAMs
+Top die                     369.4 x 310.8 um (1.19:1): two partitions and a 12 um
+                            channel wide; two partitions, the spine and two 6.2 um
+                            bands high
+Spine                       75.9 um, set by the 1,222 ``rx_`` and ``body_`` pins
+                            on M4 and M6 at two tracks' spacing (67 um) plus the
+                            other west pins and clearance
+P3                          raised to y = 46.2 um, clear of the 50 x 40 um fuse
+                            keep-out; its pin-free end lies over the keep-out and
+                            the spine continues east through the 35.9 um gap
+                            between P1 and P3 to the register file
+Partition orientations      P0 MX, P1 R180, P2 R0, P3 MY, so every hub end faces
+                            the centre and every cluster edge the die edge
+Channels                    11.97 um between the partitions of a row
+==========================  ======================================================
+
+Inside the partition the four header SRAMs form a row across the middle, each
+bank's pair mirrored to face its writer's channel, and the two metadata
+register files stand at the inner edge next to the ``hb_`` input register. The
+cluster pins run on M3 and M5 along the outer long edge from the hub end,
+leaving 50 um free at the far end.
+
+The top's logic fills 31% of its region at placement, against 52%. Its region
+is the spine, whose height the west pins set and whose length the partitions
+set, so the top is bounded by pins and partitions rather than by its logic.
+
+Power
+-----
+
+The partition has M1/M2 rails and M5/M6 straps, with its supply pins on the M6
+straps. The top adds M7 straps, which cross every partition strap, and an
+M8/M9 mesh at 14.4 um pitch with its pins on M9. The pitch is under the 16 um
+bump pad, so every pad of the 50 um bump array crosses a strap of its rail.
+The static IR-drop limit of 2% per rail is shared as 0.6% inside a partition
+and 1.4% at the top, since the drops add. The fuse keep-out has no M1 to M7
+shape, and the mesh passes over it on M8 and M9.
+
+Scan
+----
+
+Every flop is a scan flop. The flow maps flops to DFFHQN and swaps them for
+SDFH after floorplanning, then stitches chains by location after global
+placement. The partition has 8 chains of 572 or 573 flops, each on its own
+port pair, so the top's chains 0 to 31 run through the four partitions. The
+top's own core flops form chains 32 to 38 (1,000 or 1,001 flops) and its 272
+AXI-domain flops chain 39, so no chain changes clock. No chain ends on a
+reset synchronizer's first stage. SDFH has only an inverting output, so chains
+of odd length come out inverted. Clock gates take ``scan_en`` on SE.
+
 Verification
 ------------
 

@@ -75,7 +75,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=mixed +seed=2",
+      "+test=select",
       "+test=reset_both +seed=3"
     ]
   },

@@ -160,11 +160,17 @@ A cluster is eligible when its bit in ``CLUSTER_ENABLE`` is set, its free-thread
 map has a free thread, its occupancy (headers dispatched to it and not yet
 written) is below the queue depth (16), and its writer bank has a slot credit
 (64 per bank, taken at admission and returned when the header's beat 2 is
-sent). Among eligible clusters the unit prefers the least occupied one, with a
-rotating tie-break, and it claims the lowest-numbered free thread of that
-cluster. Which eligible cluster and which free thread are chosen is free
-within these rules: the testbench must not predict them, only check that the
-thread was free and the cluster enabled.
+sent). Because the selection works on state two cycles old, an eligible
+cluster with at least three free threads, at most ``QUEUE_DEPTH - 3`` headers
+queued and three credits in its bank is preferred over one without that
+margin. Among the preferred clusters (or, when there is none, among the
+eligible ones) the unit picks the least occupied, with a rotating tie-break,
+so that under even load every cluster takes a share of the headers. It claims
+the lowest-numbered free thread of that cluster. Which cluster and which free
+thread are chosen is otherwise free: the testbench must not predict them, only
+check that the thread was free, the cluster enabled, and that a packet never
+went to a cluster three or more headers fuller than a preferred one over the
+two cycles of lag.
 
 No packet is admitted while ``CONTROL.DISPATCH_ENABLE`` is 0, while a
 sequence-table clear is pending or running, or while no cluster is eligible.

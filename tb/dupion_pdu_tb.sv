@@ -254,6 +254,14 @@ module dupion_pdu_tb;
   int pkt_bucket [MAX_PACKETS];
   logic [31:0] pkt_sequence [MAX_PACKETS];
   int pkt_cluster [MAX_PACKETS];
+  int pkt_beat2_edge [MAX_PACKETS];
+  int pkt_release_edge [MAX_PACKETS];
+  int pkt_left_by [MAX_PACKETS];
+
+  // Segments in acceptance order: a first segment has left the two-entry skid once the second
+  // segment after it is accepted
+  int segments_accepted;
+  int segment_packet [RING];
 
   // Sequence splits: a reset (exact) or a clear (somewhere in a window of acceptance numbers)
   int split_low [64];
@@ -292,6 +300,7 @@ module dupion_pdu_tb;
   int thread_state [CLUSTERS][THREADS];
   int thread_release_edge [CLUSTERS][THREADS];
   int thread_hold_until [CLUSTERS][THREADS];
+  int thread_packet [CLUSTERS][THREADS];
   int write_beat [CLUSTERS];
   int write_thread [CLUSTERS];
   logic [255:0] write_data0 [CLUSTERS];
@@ -382,7 +391,13 @@ module dupion_pdu_tb;
       pkt_bucket[i] = 0;
       pkt_sequence[i] = '0;
       pkt_cluster[i] = -1;
+      pkt_beat2_edge[i] = 0;
+      pkt_release_edge[i] = -1;
+      pkt_left_by[i] = -1;
     end
+    segments_accepted = 0;
+    for (int i = 0; i < RING; i++)
+      segment_packet[i] = -1;
     for (int i = 0; i < 64; i++) begin
       split_low[i] = 0;
       split_high[i] = 0;
@@ -417,6 +432,7 @@ module dupion_pdu_tb;
         thread_state[c][t] = FREE;
         thread_release_edge[c][t] = -100;
         thread_hold_until[c][t] = 0;
+        thread_packet[c][t] = -1;
       end
       write_beat[c] = 0;
       write_thread[c] = 0;
@@ -473,6 +489,9 @@ module dupion_pdu_tb;
         discarded_total++;
       end
     epoch_base = accepted_total;
+    for (int i = 1; i <= 2; i++)
+      if (segments_accepted >= i)
+        segment_packet[(segments_accepted - i) % RING] = -1;
     if (splits < 64) begin
       split_low[splits] = accepted_total;
       split_high[splits] = accepted_total;
@@ -487,6 +506,7 @@ module dupion_pdu_tb;
       for (int t = 0; t < THREADS; t++) begin
         thread_state[c][t] = FREE;
         thread_release_edge[c][t] = cycle;
+        thread_packet[c][t] = -1;
       end
       write_beat[c] = 0;
       cluster_last_tag[c] = -1;
@@ -531,6 +551,10 @@ module dupion_pdu_tb;
       error("rx handshake while the source offers nothing");
       return;
     end
+    if (segments_accepted >= 2 && segment_packet[(segments_accepted - 2) % RING] >= 0)
+      pkt_left_by[segment_packet[(segments_accepted - 2) % RING]] = cycle;
+    segment_packet[segments_accepted % RING] = (src_segment == 0) ? accepted_total : -1;
+    segments_accepted++;
     if (src_segment == 0) begin
       g = accepted_total;
       if (g >= MAX_PACKETS) begin
@@ -546,6 +570,8 @@ module dupion_pdu_tb;
       pkt_seed_mode[g] = src_seed_mode;
       pkt_bucket[g] = int'(rom_crc(src_rom_index, src_seed_mode == 1) & 32'h3FF);
       pkt_cluster[g] = -1;
+      pkt_release_edge[g] = -1;
+      pkt_left_by[g] = -1;
       event_total[E_ACCEPTED]++;
     end else begin
       body_queue_packet.push_back(src_packet);
@@ -677,6 +703,8 @@ module dupion_pdu_tb;
     delivered_total++;
     pkt_cluster[g] = c;
     pkt_beat0_edge[g] = write_beat0_edge[c];
+    pkt_beat2_edge[g] = cycle;
+    thread_packet[c][thread] = g;
 
     check({write_data1[c], write_data0[c]} === rom_header(rom_index),
           $sformatf("cluster %0d: header bytes of order tag %0d", c, tag));
@@ -809,6 +837,9 @@ module dupion_pdu_tb;
       if (thread_state[c][t] == RELEASING || thread_state[c][t] == DELIVERED) begin
         thread_state[c][t] = FREE;
         thread_release_edge[c][t] = cycle;
+        if (thread_packet[c][t] >= 0)
+          pkt_release_edge[thread_packet[c][t]] = cycle;
+        thread_packet[c][t] = -1;
         event_total[E_RELEASES]++;
         if (probe_release_armed && c == probe_release_cluster && t == probe_release_thread)
           probe_release_edge = cycle;

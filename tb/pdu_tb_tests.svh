@@ -340,6 +340,223 @@
     $finish;
   endtask
 
+  // Shares: with every cluster eligible and idle most of the time, the rotating tie-break gives each
+  // cluster at least a quarter of an even share of the packets
+  function automatic void check_shares(int first, int last);
+    int count [CLUSTERS];
+    int least;
+    for (int c = 0; c < CLUSTERS; c++)
+      count[c] = 0;
+    for (int g = first; g <= last; g++)
+      if (pkt_state[g] == P_DELIVERED)
+        count[pkt_cluster[g]]++;
+    least = (last - first + 1) / (4 * CLUSTERS);
+    for (int c = 0; c < CLUSTERS; c++)
+      check(count[c] >= least, $sformatf("cluster %0d took %0d of %0d packets, fewer than %0d", c, count[c],
+                                         last - first + 1, least));
+  endfunction
+
+  // Preference, over a stretch without resets, reclaims or mask changes. Admission is not seen at
+  // the ports, so we bound it: after acceptance and the previous admission, and no later than 8
+  // edges before beat 0, the next admission, or the acceptance of the second segment behind (the
+  // skid holds two). Selection lags by two cycles, so a cluster is surely eligible only while it
+  // keeps three claimable threads and three free queue entries. Such a cluster must never be
+  // PREFERENCE_MARGIN headers less occupied than the chosen one over the whole window.
+  localparam int QUEUE_ENTRIES = 16;
+  localparam int PREFERENCE_MARGIN = 3;
+  localparam int PREFERENCE_LOOKBACK = 8;
+  localparam int COUNT_RETURN = 4;
+  localparam int RELEASE_TO_CLAIM = 5;
+
+  int admit_low [MAX_PACKETS];
+  int admit_high [MAX_PACKETS];
+
+  function automatic void add_span(ref int counts [], input int c, int from, int to, int start, int span);
+    if (from < start)
+      from = start;
+    if (to > start + span - 1)
+      to = start + span - 1;
+    for (int t = from; t <= to; t++)
+      counts[c * span + t - start]++;
+  endfunction
+
+  function automatic void check_preference(int first, int last, logic [31:0] candidates);
+    int start;
+    int span;
+    int occupancy_low [];
+    int occupancy_high [];
+    int busy [];
+    int x;
+    int reported;
+    bit outranked;
+    int index;
+
+    // Admission windows
+    for (int g = epoch_base; g < accepted_total; g++) begin
+      admit_low[g] = pkt_accept_edge[g] + 1;
+      if (g > epoch_base && admit_low[g - 1] + 1 > admit_low[g])
+        admit_low[g] = admit_low[g - 1] + 1;
+    end
+    for (int g = accepted_total - 1; g >= epoch_base; g--) begin
+      admit_high[g] = (pkt_state[g] == P_DELIVERED) ? pkt_beat0_edge[g] - 9 : cycle;
+      if (pkt_left_by[g] >= 0 && pkt_left_by[g] < admit_high[g])
+        admit_high[g] = pkt_left_by[g];
+      if (g < accepted_total - 1 && admit_high[g + 1] - 1 < admit_high[g])
+        admit_high[g] = admit_high[g + 1] - 1;
+      if (admit_high[g] < admit_low[g])
+        error($sformatf("order tag %0d: no admission edge fits between %0d and %0d", g - epoch_base,
+                        admit_low[g], admit_high[g]));
+    end
+
+    // Occupancy bounds and threads not surely claimable, per cluster and edge. The high bound keeps a
+    // header four edges past beat 2, for the return of its count.
+    start = admit_low[first] - PREFERENCE_LOOKBACK;
+    span = cycle - start + 1;
+    occupancy_low = new[CLUSTERS * span];
+    occupancy_high = new[CLUSTERS * span];
+    busy = new[CLUSTERS * span];
+    foreach (busy[i]) begin
+      occupancy_low[i] = 0;
+      occupancy_high[i] = 0;
+      busy[i] = 0;
+    end
+    for (int h = epoch_base; h < accepted_total; h++) begin
+      if (pkt_state[h] != P_DELIVERED)
+        continue;
+      x = pkt_cluster[h];
+      add_span(occupancy_low, x, admit_high[h], pkt_beat2_edge[h] - 2, start, span);
+      add_span(occupancy_high, x, admit_low[h], pkt_beat2_edge[h] - 1 + COUNT_RETURN, start, span);
+      add_span(busy, x, admit_low[h], pkt_release_edge[h] >= 0 ? pkt_release_edge[h] + RELEASE_TO_CLAIM : cycle,
+               start, span);
+    end
+
+    // Every packet against every surely eligible cluster
+    reported = 0;
+    for (int g = first; g <= last; g++) begin
+      if (pkt_state[g] != P_DELIVERED)
+        continue;
+      x = pkt_cluster[g];
+      for (int z = 0; z < CLUSTERS; z++) begin
+        if (z == x || !candidates[z])
+          continue;
+        outranked = 1'b1;
+        for (int t = admit_low[g] - PREFERENCE_LOOKBACK; t <= admit_high[g] && outranked; t++) begin
+          index = t - start;
+          if (busy[z * span + index] > THREADS - 3 || occupancy_high[z * span + index] > QUEUE_ENTRIES - 3
+              || occupancy_low[x * span + index] < occupancy_high[z * span + index] + PREFERENCE_MARGIN)
+            outranked = 1'b0;
+        end
+        if (outranked) begin
+          reported++;
+          if (reported <= 5)
+            error($sformatf("order tag %0d went to cluster %0d (occupancy at least %0d) while cluster %0d had %0d claimable threads and occupancy at most %0d",
+                            g - epoch_base, x, occupancy_low[x * span + admit_high[g] - start], z,
+                            THREADS - busy[z * span + admit_high[g] - start],
+                            occupancy_high[z * span + admit_high[g] - start]));
+        end
+      end
+    end
+  endfunction
+
+  // Releases withheld: claims every thread that is still free
+  task automatic fill_threads();
+    int free_count;
+    drain(1'b0);
+    free_count = 0;
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int t = 0; t < THREADS; t++)
+        if (thread_state[c][t] == FREE)
+          free_count++;
+    if (free_count > 0) begin
+      traffic(ROM_MIN, 512, free_count, 100);
+      wait_sent(packets_sent + free_count, 2000);
+      drain(1'b0);
+    end
+  endtask
+
+  // Three free threads: three of one group of four, two of one group and one of the next, or one in
+  // each of three groups
+  function automatic logic [15:0] three_threads(int combination);
+    int n;
+    int m;
+    int k;
+    n = combination / 6;
+    m = (n + 1) % 4;
+    k = (n + 2) % 4;
+    case (combination % 6)
+      0: return 16'h7 << (4 * n);
+      1: return 16'hE << (4 * n);
+      2: return (16'h5 << (4 * n)) | (16'h2 << (4 * m));
+      3: return (16'h3 << (4 * n)) | (16'h8 << (4 * m));
+      4: return (16'hC << (4 * n)) | (16'h1 << (4 * m));
+      default: return (16'h2 << (4 * n)) | (16'h4 << (4 * m)) | (16'h8 << (4 * k));
+    endcase
+  endfunction
+
+  task automatic run_select();
+    int first;
+    int burst;
+    int sent;
+    int loaded;
+    logic [15:0] pattern;
+
+    // Each cluster alone, idle: it stays eligible through 16 claims, and so does the state that
+    // selection sees two cycles late, so no claim fails and the 16 are accepted on consecutive edges
+    hold_min = 20;
+    hold_max = 40;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      enable_write(32'h1 << c);
+      first = accepted_total;
+      traffic(ROM_MIN, 512, THREADS, 100);
+      wait_sent(packets_sent + THREADS, 400);
+      check(pkt_accept_edge[first + THREADS - 1] - pkt_accept_edge[first] == THREADS - 1,
+            $sformatf("cluster %0d alone: %0d packets took %0d edges", c, THREADS,
+                      pkt_accept_edge[first + THREADS - 1] - pkt_accept_edge[first] + 1));
+      drain(1'b1);
+    end
+    enable_write('1);
+
+    // Preference: every thread held but the loaded cluster's, which takes a burst. Once it has taken
+    // a few, eight clusters of one partition get three threads back, each in its own pattern. They
+    // become eligible while the loaded cluster is about twelve headers deep.
+    first = accepted_total;
+    withhold = 1'b1;
+    for (int round = 0; round < 24; round++) begin
+      for (int part = 0; part < 4; part++) begin
+        loaded = 8 * ((part + 2) % 4) + round % 8;
+        fill_threads();
+        for (int t = 0; t < THREADS; t++)
+          if (thread_state[loaded][t] == DELIVERED)
+            inject_release(loaded, t);
+        clk_wait(THREADS + 8);
+        burst = accepted_total;
+        sent = packets_sent;
+        traffic(ROM_MIN, 512, 32, 100);
+        while (accepted_total < burst + 3)
+          clk_wait(1);
+        for (int c = 8 * part; c < 8 * part + 8; c++) begin
+          pattern = three_threads((round + 7 * c) % 24);
+          for (int t = 0; t < THREADS; t++)
+            if (pattern[t])
+              inject_release(c, t);
+        end
+        wait_sent(sent + 32, 400);
+        drain(1'b0);
+        if ($test$plusargs("trace_select")) begin
+          string line;
+          line = "";
+          for (int g = burst; g < accepted_total; g++)
+            line = {line, $sformatf(" %0d", pkt_cluster[g])};
+          $display("round %0d partition %0d loaded %0d:%s", round, part, loaded, line);
+        end
+      end
+    end
+    withhold = 1'b0;
+    drain(1'b1);
+    check_preference(first, accepted_total - 1, '1);
+    finish_run(1'b1);
+  endtask
+
   // Runs
   task automatic run_workload();
     real rate;
@@ -361,6 +578,9 @@
     last = 2400;
     rate = real'(last - first) / real'(pkt_accept_edge[last] - pkt_accept_edge[first]);
     $display("FIGURE packets_per_cycle %0.4f", rate);
+    check(rate >= 0.99, $sformatf("%0.4f packets per cycle with every cluster eligible", rate));
+    check_shares(first, last);
+    check_preference(epoch_base, accepted_total - 1, '1);
     finish_run(1'b1);
   endtask
 
@@ -539,14 +759,16 @@
     drain(1'b1);
     check_counters("after releases in flight");
 
-    // Only the four clusters of one writer bank enabled, at full rate
-    c = random_range(0, 7);
-    enable_write(32'hF << (4 * c));
+    // Each writer bank alone at full rate: its writer waits behind the header writes, so all 64 slots
+    // of the bank fill before the first header goes out
     hold_min = 0;
     hold_max = 12;
-    traffic(ROM_MIN, 512, 200, 100);
-    wait_sent(packets_sent + 200, 2000);
-    drain(1'b1);
+    for (int bank = 0; bank < 8; bank++) begin
+      enable_write(32'hF << (4 * bank));
+      traffic(ROM_MIN, 512, 80, 100);
+      wait_sent(packets_sent + 80, 2000);
+      drain(1'b1);
+    end
     enable_write('1);
 
     // Full rate with bad releases of free threads and a counter clear in the middle
@@ -876,6 +1098,24 @@
           && pkt_beat0_edge[g] - 9 < busy_edge)
         error($sformatf("order tag %0d was claimed on cluster %0d while RECLAIM read 1", g - epoch_base, second));
     drain(1'b1);
+
+    // Every cluster reclaimed by one write, at rest
+    enable_write('0);
+    reg_write(REG_RECLAIM, '1);
+    reg_read(REG_STATUS, value);
+    check(value[1] === 1'b1, "STATUS.RECLAIM_BUSY not set after a reclaim of every cluster");
+    waited = 0;
+    value = '1;
+    while (value != '0 && waited < 400) begin
+      reg_read(REG_RECLAIM, value);
+      waited++;
+    end
+    check(value === 32'h0, $sformatf("RECLAIM still reads %08h after a reclaim of every cluster", value));
+    expect_read(REG_STATUS, 32'h0, "STATUS after a reclaim of every cluster");
+    enable_write('1);
+    traffic(ROM_MIN, 512, 200, 100);
+    wait_sent(packets_sent + 200, 2000);
+    drain(1'b1);
     finish_run(1'b1);
   endtask
 
@@ -1161,6 +1401,7 @@
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
+      "select": run_select();
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run(1'b0);

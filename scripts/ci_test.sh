@@ -38,7 +38,7 @@ bench_job=$!
 # floorplan and scan check on the placed database
 step flow-pdu_group make gpl-pdu_group
 step early-pdu_group signoff run signoff/pdu_group.toml --early build/pdu_group/3_1_gpl.odb
-step floorplan-pdu_group python3 scripts/check_floorplan.py pdu_group build/pdu_group/3_1_gpl.odb
+step floorplan-pdu_group make check-floorplan-pdu_group CHECK_DB=build/pdu_group/3_1_gpl.odb
 
 # Top synthesis and its early sign-off on the netlist
 step synth-dupion_pdu make synth-dupion_pdu

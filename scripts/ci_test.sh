@@ -28,10 +28,10 @@ step model-self-test python3 model/pdu_model.py --self-test
 step xcheck-rtl make xcheck-rtl
 
 # Function of both levels, in the background while the flow runs
-( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants > build/ci/bench-pdu_group.log 2>&1
-  echo $? > build/ci/bench-pdu_group.rc
-  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants > build/ci/bench-dupion_pdu.log 2>&1
-  echo $? > build/ci/bench-dupion_pdu.rc ) &
+( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants > build/ci/function-pdu_group.log 2>&1
+  echo $? > build/ci/function-pdu_group.rc
+  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants > build/ci/function-dupion_pdu.log 2>&1
+  echo $? > build/ci/function-dupion_pdu.rc ) &
 bench_job=$!
 
 # Partition flow through global placement, then its early sign-off and the
@@ -46,7 +46,7 @@ step early-dupion_pdu signoff run signoff/dupion_pdu.toml --early build/dupion_p
 
 wait "$bench_job"
 for level in pdu_group dupion_pdu; do
-  step "bench-$level" bash -c "cat build/ci/bench-$level.log; exit \$(cat build/ci/bench-$level.rc)"
+  step "bench-$level" bash -c "cat build/ci/function-$level.log; exit \$(cat build/ci/function-$level.rc)"
 done
 
 for name in "${failures[@]}"; do

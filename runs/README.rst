@@ -1,0 +1,101 @@
+Run table
+=========
+
+Every run that decided something, in order, with the figures from its own
+reports. Slack is at the slow corner in ps, hold at the fast corner unless
+stated. Placement figures use estimated parasitics and ideal clocks.
+Overflow is the global router's total; DRC is the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - synth-1
+     - pdu_group
+     - synthesis
+     - 266 (ideal)
+     - 0
+     - --
+     - --
+     - --
+     - 17,876 cells, 2,426 um2 + 6,620 um2 macros
+     - synthesis.rst
+   * - synth-1
+     - dupion_pdu
+     - synthesis
+     - 450 (ideal)
+     - 0
+     - --
+     - --
+     - --
+     - 38,846 cells, 5,055 um2
+     - synthesis.rst
+   * - place-1
+     - pdu_group
+     - placement
+     - +47.5
+     - 0
+     - -23.9 (slow, unrepaired)
+     - 0 (trial)
+     - --
+     - 21,035 cells, 3,072 um2, 51.8%
+     - flow_checks.rst
+   * - place-1
+     - dupion_pdu
+     - placement (21.6 um mesh)
+     - +172.5
+     - 0
+     - -8.2 (slow, unrepaired)
+     - --
+     - --
+     - 48,018 cells, logic region 31.0%
+     - this table
+   * - cts-1
+     - pdu_group
+     - clock tree
+     - -0.2 after repair
+     - -0.2
+     - +6.4
+     - --
+     - --
+     - 23,550 cells, 53.3%
+     - pdu_group/cts_sram_clocks.rst
+   * - grt-1
+     - pdu_group
+     - global route, repaired and re-routed
+     - +2.3
+     - 0
+     - +5.4
+     - 0
+     - --
+     - 23,700 cells
+     - pdu_group/global_route_repair.rst
+   * - route-1
+     - pdu_group
+     - detailed route, fill, GDS (extracted)
+     - +26.5
+     - 0
+     - -5.4 (one endpoint)
+     - 0
+     - 0
+     - 23,700 cells, 3,374 um2, 53.4%; 35 slew, 1 cap miss
+     - pdu_group/first_route.rst
+   * - place-2
+     - dupion_pdu
+     - placement (14.4 um mesh)
+     - +176.5
+     - 0
+     - -7.7 (slow, unrepaired)
+     - --
+     - --
+     - 47,934 cells, logic region 31.0%
+     - this table

@@ -27,3 +27,7 @@ bench:
 
 test:
 	scripts/ci_test.sh
+
+# Every level to GDS, then the sign-off runs and the project's own checks
+signoff: finish-pdu_group finish-dupion_pdu
+	scripts/signoff_all.sh

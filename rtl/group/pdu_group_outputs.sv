@@ -42,9 +42,31 @@ module pdu_group_outputs
     cw_data <= data;
   end
 
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
   // Beats 1 and 2 follow the previous beat of the same thread
   always_ff @(posedge clk) begin
-    if (rst_n && load && beat != 2'd0) begin
+    if (rst_n && checked && load && beat != 2'd0) begin
       assert (beat != 2'd3);
       assert (cw_addr == {thread, beat - 2'd1});
     end

@@ -56,9 +56,31 @@ module pdu_group_queue
   assign ready = (count != '0);
   assign {head_slot, head_thread} = entries[read_pointer];
 
-  // The top's occupancy limit keeps the queue from overflowing
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
+  // The top's occupancy limit keeps the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(push && !pop && count == FULL));
       assert (!(pop && count == '0));
     end

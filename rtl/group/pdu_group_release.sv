@@ -111,9 +111,31 @@ module pdu_group_release
     end
   end
 
-  // A thread is claimed again only after its release
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
+  // A thread is claimed again only after its release
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       for (int b = 0; b < 2; b++) begin
         assert (!(deliver_valid[b] && delivered[{1'(b), deliver_cluster[2*b +: 2], deliver_thread[4*b +: 4]}]));
       end

@@ -148,6 +148,28 @@ module pdu_arbiter
   logic [BANKS-1:0]       bank_margin;
   logic [BANKS-1:0]       bank_credit_next;
 
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [CREDIT_BITS-1:0] credit;
     logic [CREDIT_BITS-1:0] returned;
@@ -165,9 +187,9 @@ module pdu_arbiter
       end
     end
 
-    credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !checked)
       credit <= CREDIT_BITS'(BANK_SLOTS) && !(done_bank[b] && credit == CREDIT_BITS'(BANK_SLOTS)));
-    credit_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checked)
       !bank_claim[b] || credit != '0);
   end
 
@@ -296,7 +318,7 @@ module pdu_arbiter
     chosen_index <= chosen_index_next;
   end
 
-  one_choice: assert property (@(posedge clk) disable iff (!rst_n)
+  one_choice: assert property (@(posedge clk) disable iff (!rst_n || !checked)
     (chosen & (chosen - 1'b1)) == '0);
 
 endmodule

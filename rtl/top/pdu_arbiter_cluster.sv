@@ -158,14 +158,36 @@ module pdu_arbiter_cluster
     end
   end
 
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
   // Checks
-  occupancy_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  occupancy_limit: assert property (@(posedge clk) disable iff (!rst_n || !checked)
     occupancy <= OCCUPANCY_BITS'(QUEUE_DEPTH));
-  occupancy_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  occupancy_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checked)
     !done || occupancy != '0);
-  claimed_thread_free: assert property (@(posedge clk) disable iff (!rst_n)
+  claimed_thread_free: assert property (@(posedge clk) disable iff (!rst_n || !checked)
     !claim || (claimable && claim_taken == (THREADS'(1) << lowest_thread) && map[lowest_thread]));
-  lowest_is_first: assert property (@(posedge clk) disable iff (!rst_n)
+  lowest_is_first: assert property (@(posedge clk) disable iff (!rst_n || !checked)
     map == '0 || (map[lowest_thread] && (map & ((THREADS'(1) << lowest_thread) - 1'b1)) == '0));
 
 endmodule

@@ -93,7 +93,29 @@ module pdu_arbiter_select
     index <= winner_index;
   end
 
-  single_winner: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
+  single_winner: assert property (@(posedge clk) disable iff (!rst_n || !checked)
     (wins & (wins - 1'b1)) == '0 && (|eligible) == (|wins));
 
 endmodule

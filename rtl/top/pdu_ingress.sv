@@ -140,11 +140,33 @@ module pdu_ingress
     end
   end
 
+  // Checks start once the logic has been held in reset for four cycles. A
+  // gate-level run begins from a random state, and the reset synchronizer
+  // first passes on random values, so a single low cycle proves nothing.
+  // These flags feed only assertions, so synthesis removes them.
+  logic [1:0] reset_cycles;
+  logic       checked;
+
+  initial reset_cycles = '0;
+  initial checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end
+    else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    else begin
+      checked <= 1'b1;
+    end
+  end
+
   // Checks
-  admit_needs_head : assert property (@(posedge clk) disable iff (!rst_n)
+  admit_needs_head : assert property (@(posedge clk) disable iff (!rst_n || !checked)
     !admit || head_valid);
 
-  count_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  count_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checked)
     count <= 2'd2);
 
 endmodule

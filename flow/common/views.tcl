@@ -37,10 +37,11 @@ if {[regexp -line {^\s*set_driving_cell} [read $sdc]]} {
   error "$::env(VIEW_SDC) sets a driving cell"
 }
 close $sdc
+
 # The database has its clock tree, so the clock is propagated. The model's
 # clock-to-output and checks then hold the tree's real latency, and its
-# clock-tree path, which the top's tree builder balances against, is the
-# measured insertion delay.
+# clock-tree path on clk, which the top's tree is balanced against, is the
+# measured insertion delay. A routed partition is read with its SPEF.
 set ::clock_tree_built 1
 set spef [file rootname $::env(ODB)].spef
 if {[file exists $spef]} {

@@ -67,6 +67,32 @@ if {[check_timing_at_route $timing -50.0 -50.0]} {
   check_timing_at_route $timing -10.0 -5.0
 }
 
+# design rules on the final global routes
+# The repair above sees only the first routes, and the second full route
+# left 35 pins over the slew limit. The few nets that this repair changes
+# are routed incrementally, and the stage stops if any slew, capacitance or
+# fanout miss remains, since detailed routing would only carry it into the
+# layout. Hold is repaired again behind it, because one trial read a fast
+# hold miss of 9.8 ps after the buffering.
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10 -setup_margin 10
+set_dont_use {HB*xp67_ASAP7_75t_L}
+detailed_placement
+check_placement
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
+set timing [report_timing_summary "global route, design rules" $report.grt_rules.rpt]
+check_timing_at_route $timing -10.0 -5.0
+set rules [list slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+puts "global route: design rule violations $rules"
+if {[tcl::mathop::+ {*}[dict values $rules]] > 0} {
+  error "global route: design rule violations remain ($rules), see $report.grt_rules.rpt"
+}
+
 # antennas
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless
 # that changes.

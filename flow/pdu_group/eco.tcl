@@ -1,0 +1,239 @@
+# pdu_group repair round on the routed database: design rules and hold on extracted parasitics
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/pdu_group/settings.tcl
+source $flow_dir/pdu_group/reports.tcl
+set_thread_count 4
+
+set out_dir $::env(OUT_DIR)
+set sdc $::env(SDC)
+file mkdir $out_dir/reports
+set report $out_dir/reports/eco
+
+read_kit_lefs
+read_kit_liberty {slow fast}
+read_db $out_dir/5_route.odb
+
+# parasitics of the routed layout
+# Extraction rewrites the wires and drops the router's patches, and the
+# router then found 414,445 violations in its first pass. The routed
+# database is therefore extracted by a session of its own, which this
+# script runs with ECO_STEP=extract.
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+set spef $out_dir/5_route.spef
+set start [clock seconds]
+exec env ECO_STEP=extract ECO_SPEF=$spef openroad -exit -no_init -threads 4 [info script] >@stdout 2>@1
+puts "extraction of 5_route.odb: [expr {[clock seconds] - $start}] s"
+
+set_kit_rc
+set_kit_dont_use
+remove_fillers
+
+# Timing and design rules on a SPEF, one read per corner
+proc judge {label path spef} {
+  global sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set timing [report_timing_summary $label $path]
+  set rules [list slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "$label: design rule violations $rules"
+  return [list $timing $rules]
+}
+
+proc count_misses {judgement} {
+  lassign $judgement timing rules
+  set misses 0
+  dict for {corner row} $timing {
+    lassign $row setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+      incr misses
+    }
+  }
+  dict for {rule count} $rules {
+    incr misses $count
+  }
+  return $misses
+}
+
+# before
+judge "before ECO, extracted" $report.before.rpt $spef
+set_wire_rc -clock -layer M5
+
+# snapshot of placement and connectivity
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {$iterm getName}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set old_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_pins [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+# The margins cover nets that the repair adds, which have no parasitics
+# until the next extraction (EST-0027). Hold repair gets the small delay
+# cells only, because on the scan inputs HB3 and HB4 cost more setup at the
+# slow corner than the path has.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
+global_route -start_incremental
+
+set start [clock seconds]
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8 -setup_margin 10
+set_dont_use {HB*xp67_ASAP7_75t_L}
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# legalize new and resized cells only
+# Unchanged cells are locked, so that the legalizer moves nothing whose
+# wiring stays.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets to route again
+# A net is rerouted when its pins changed or when any of its cells is new,
+# resized, moved or flipped.
+set touched_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne $now} {
+    dict set touched_cells $name 1
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend rerouted $net
+  }
+}
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+puts "ECO: [dict size $touched_cells] cells new, resized or moved, [llength $rerouted] nets to route, [destroy_wires $rerouted] wires removed"
+global_route -end_incremental -verbose
+
+# detailed route
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the repair did not touch. The nets that the error names lose their
+# wires too, and the router runs again.
+proc nets_in_message {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach token [regexp -all -inline {\S+} $message] {
+    set token [string trim $token {.,;:()'"}]
+    set net [$block findNet $token]
+    if {$net eq "NULL" && [string first / $token] > 0} {
+      set iterm [$block findITerm $token]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set start [clock seconds]
+set attempt 1
+while {[catch {detailed_route -output_drc $report.drc.rpt -verbose 1} message]} {
+  puts "detailed_route, attempt $attempt: $message"
+  set nets [nets_in_message $message]
+  if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $attempt >= 3} {
+    error "detailed_route failed: $message"
+  }
+  puts "DRT-1231: wires removed from [destroy_wires $nets] of [llength $nets] nets: [lmap net $nets {$net getName}]"
+  incr attempt
+}
+puts "detailed_route: [expr {[clock seconds] - $start}] s, $attempt attempts"
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report.drc.rpt]]]
+puts "router violations: $violations"
+if {$violations > 0} {
+  write_stage $out_dir/5_3_eco_violations.odb
+  error "$violations router violations, see $report.drc.rpt"
+}
+
+# fill
+filler_placement [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement
+check_rows_filled
+report_cell_summary $report.summary.rpt
+write_stage $out_dir/5_3_eco.odb
+
+# after
+# The database is written before extraction, which drops the patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_eco.spef
+set after [judge "after ECO, extracted" $report.after.rpt $out_dir/5_3_eco.spef]
+# Setup and hold misses stop the stage. Slew misses that only the extracted
+# detours show are reported and left to the sign-off's electrical check, so
+# that the layout can still be finished and signed off with them listed.
+lassign $after timing rules
+set timing_misses [count_misses [list $timing {}]]
+if {$timing_misses > 0} {
+  file delete $out_dir/5_3_eco.odb
+  error "after ECO: $timing_misses corners miss setup or hold, see $report.after.rpt"
+}
+if {[count_misses [list {} $rules]] > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.rules_left.rpt
+  puts "after ECO: design rule misses remain ($rules), see $report.rules_left.rpt"
+}

@@ -1,0 +1,485 @@
+# dupion_pdu clock trees, timing repair at both corners, detailed placement
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/dupion_pdu/settings.tcl
+source $flow_dir/dupion_pdu/reports.tcl
+set_thread_count 4
+
+set out_dir $::env(OUT_DIR)
+set view_dir $::env(VIEW_DIR)
+set sdc $::env(SDC)
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$out_dir/3_place.odb"}]
+file mkdir $out_dir/reports
+set report $out_dir/reports/cts
+
+read_kit_lefs
+read_lef $view_dir/$partition_master.lef
+read_kit_liberty {slow fast}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $view_dir/${partition_master}_$corner.lib
+}
+read_db $in_db
+read_sdc $sdc
+set_kit_rc
+foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macro clock pins
+# The register files' wclk and rclk and the partitions' clk come off clk for
+# the build and are hung on the register tree afterwards. Left on, they share
+# a macro tree with the clock gates, which the tree builder balances from the
+# slow view's insertion delay alone, and the partitions' flops came out 50 to
+# 80 ps after the top's at the fast corner.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+set partition_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq $partition_master} {
+    lappend partition_clock_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend sram_clock_pins $iterm
+  }
+}
+puts "SRAM clock pins: [llength $sram_clock_pins], partition clock pins: [llength $partition_clock_pins]"
+foreach iterm [concat $sram_clock_pins $partition_clock_pins] {
+  $iterm disconnect
+}
+
+# clock trees
+set start [clock seconds]
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30
+puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+
+# Timing after an edit of the tree
+# Parasitics estimated straight after insert_buffer, before any timing
+# update, left every clock pin of the session without a clock arrival.
+proc update_clock_timing {} {
+  sta::worst_slack_cmd max
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# SRAM clocks on the register tree
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaf_buffers {}
+foreach entry [clock_tree_nets] {
+  lassign $entry net gated
+  if {$gated} {
+    continue
+  }
+  set driver {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne {} && $registers > 0} {
+    lappend leaf_buffers [list [$driver getInst] {*}[pin_center $driver]]
+  }
+}
+puts "register tree: [llength $leaf_buffers] leaf buffers"
+
+set index 0
+foreach iterm $sram_clock_pins {
+  lassign [pin_center $iterm] x y
+  set best {}
+  foreach leaf $leaf_buffers {
+    lassign $leaf buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $buffer $distance]
+    }
+  }
+  set feed [[[lindex $best 0] findITerm A] getNet]
+  $iterm connect $feed
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [sta::find_pin [$iterm getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+  puts "[$iterm getName]: clkbuf_sram_$index on [$feed getName], beside [[lindex $best 0] getName]"
+  incr index
+}
+
+set_propagated_clock [all_clocks]
+update_clock_timing
+repair_clock_nets
+update_clock_timing
+
+# Tree balancing
+# Three kinds of clock sink have a tree of their own behind them, so the
+# register tree must reach them early by that tree's latency: the clock
+# gates of the header stages (their built subtrees), the partitions (the
+# clock-tree path of their view) and the whole axi_clk tree. Each is padded
+# with BUFx4 stages, and a partition first moved to the best tap of the
+# register tree, until its registers' mean is within the tolerance of the
+# top's core_clk mean.
+set tolerance 8.0
+set repeater_step 60.0
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# The buffer that insert_buffer put in front of a pin, whose name gets a
+# number appended
+proc buffer_before {iterm} {
+  return [[net_driver [$iterm getNet]] getInst]
+}
+
+proc pad_before {iterm name} {
+  global dbu
+  lassign [pin_center $iterm] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta::find_pin [$iterm getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  return [buffer_before $iterm]
+}
+
+# Registers clocked through a clock gate's output
+proc gated_registers {gate} {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach iterm [[lindex $queue $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_latency {iterms corner} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [pin_latency $iterm $corner]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# clock gates
+# Offset of a gate's registers from the ungated registers' mean
+set ungated {}
+foreach entry [clock_tree_nets] {
+  lassign $entry net gated
+  if {$gated} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ungated $iterm
+    }
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set ungated_mean [mean_latency $ungated slow]
+puts [format "ungated registers: %d, mean %.1f ps" [llength $ungated] $ungated_mean]
+foreach gate $gates {
+  set registers [gated_registers $gate]
+  set pads 0
+  set input [$gate findITerm CLK]
+  while {[set offset [expr {[mean_latency $registers slow] - $ungated_mean}]] < -$tolerance && $pads < 20} {
+    pad_before $input clkbuf_gate_pad
+    incr pads
+    update_clock_timing
+  }
+  puts [format "%s: %d registers, %d pad stages, offset %.1f ps" [$gate getName] [llength $registers] $pads $offset]
+}
+
+# partitions
+set partition_latency [dict create]
+foreach corner {slow fast} {
+  dict set partition_latency $corner [view_latency $corner]
+}
+puts "partition tree latency from the views: $partition_latency"
+
+proc partition_offset {iterm corner} {
+  global partition_latency
+  return [expr {[pin_latency $iterm $corner] + [dict get $partition_latency $corner] - [mean_clock_arrival core_clk $corner]}]
+}
+
+# Pad stages and wires scale apart between the corners, so a partition is
+# balanced on its offsets' average at the slow and fast corners.
+proc balanced_offset {iterm} {
+  return [expr {([partition_offset $iterm slow] + [partition_offset $iterm fast]) / 2}]
+}
+
+# Pad stages go in as chains until the measured gap is within the
+# tolerance. The first round adds one stage, and each later round as many
+# as the last round's delay a stage says, rounded down. The first stage
+# drives the whole fanout and is slower than the rest, so starting with
+# several overshot by 50 ps.
+proc pad_until {measure pad} {
+  global tolerance
+  set gap [{*}$measure]
+  set total 0
+  set stage 1e9
+  for {set round 0} {$gap > $tolerance && $round < 8} {incr round} {
+    set count [expr {max(1, int(floor(($gap - $tolerance / 2) / $stage)))}]
+    {*}$pad $count
+    incr total $count
+    set after [{*}$measure]
+    set stage [expr {max(5.0, ($gap - $after) / $count)}]
+    set gap $after
+  }
+  return $total
+}
+
+# Buffers and nets made in odb, because insert_buffer stops on a pin that
+# odb has just connected (EST-0104)
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Nets of the ungated register tree, with their driver's arrival at the slow
+# corner, earliest first
+proc tap_points {} {
+  set taps {}
+  foreach entry [clock_tree_nets] {
+    lassign $entry net gated
+    set driver [net_driver $net]
+    if {$gated || $driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {^clkbuf_(partition|gate|sram)} [[$driver getInst] getName]]} {
+      continue
+    }
+    lappend taps [list $net [pin_latency $driver slow] {*}[pin_center $driver]]
+  }
+  return [lsort -real -index 1 $taps]
+}
+
+# Each partition pin gets a BUFx12 at a tap of the register tree, a BUFx12
+# repeater every 60 um, and a BUFx8 just outside the partition beside the
+# pin. The tap is the latest one that
+# arrives early enough for the tap-to-pin delay, first guessed and then
+# measured.
+set taps [tap_points]
+set pin_buffers [dict create]
+puts [format "register tree: %d tap points, %.1f to %.1f ps" [llength $taps] [lindex $taps 0 1] [lindex $taps end 1]]
+foreach iterm $partition_clock_pins {
+  set name [[$iterm getInst] getName]
+  set part_box [[$iterm getInst] getBBox]
+  lassign [pin_center $iterm] pin_x pin_y
+  set step [expr {2 * $dbu}]
+  set edges [list \
+    [list [expr {abs($pin_y - [$part_box yMax])}] 0 $step] \
+    [list [expr {abs($pin_y - [$part_box yMin])}] 0 -$step] \
+    [list [expr {abs($pin_x - [$part_box xMax])}] $step 0] \
+    [list [expr {abs($pin_x - [$part_box xMin])}] -$step 0]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> out_x out_y
+  set target [expr {[mean_clock_arrival core_clk slow] - [dict get $partition_latency slow]}]
+
+  set delay 60.0
+  set tap [lindex $taps 0]
+  foreach candidate $taps {
+    if {[lindex $candidate 1] + $delay <= $target} {
+      set tap $candidate
+    }
+  }
+  lassign $tap tap_net tap_arrival tap_x tap_y
+  set end_x [expr {$pin_x + $out_x}]
+  set end_y [expr {$pin_y + $out_y}]
+  set trunk [clock_net clknet_partition_${name}_trunk]
+  set tap_buffer [clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_tap $tap_net $trunk $tap_x $tap_y]
+
+  # Repeaters along the trunk, first along x and then along y
+  set length [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
+  set stages [expr {int(ceil($length / ($repeater_step * $dbu))) - 1}]
+  puts "$name: trunk of [expr {$length / $dbu}] um, $stages repeaters"
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / ($stages + 1)}]
+    set run_x [expr {abs($end_x - $tap_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$tap_x + ($end_x > $tap_x ? $along : -$along)}]
+      set y $tap_y
+    } else {
+      set x $end_x
+      set y [expr {$tap_y + ($end_y > $tap_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set next [clock_net clknet_partition_${name}_trunk$stage]
+    clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_repeater$stage $trunk $next $x $y
+    set trunk $next
+  }
+  set pin_net [clock_net clknet_partition_$name]
+  set pin_buffer [clock_buffer BUFx8_ASAP7_75t_L clkbuf_partition_${name}_pin $trunk $pin_net $end_x $end_y]
+  $iterm connect $pin_net
+  update_clock_timing
+
+  for {set round 0} {$round < 4} {incr round} {
+    set delay [expr {[pin_latency $iterm slow] - $tap_arrival}]
+    puts [format "%s: tap %s at %.1f ps, tap to pin %.1f ps, offset %.1f ps" $name [$tap_net getName] \
+      $tap_arrival $delay [partition_offset $iterm slow]]
+    set better [lindex $taps 0]
+    foreach candidate $taps {
+      if {[lindex $candidate 1] + $delay <= $target + $tolerance} {
+        set better $candidate
+      }
+    }
+    if {[lindex $better 0] eq $tap_net} {
+      break
+    }
+    lassign $better tap_net tap_arrival tap_x tap_y
+    set input [$tap_buffer findITerm A]
+    $input disconnect
+    $input connect $tap_net
+    $tap_buffer setLocation $tap_x $tap_y
+    update_clock_timing
+  }
+  dict set pin_buffers $name $pin_buffer
+}
+
+# A partition far from the clk port can't be reached early enough from the
+# first tap. The rest of the register tree is then padded after that tap
+# until the latest partition is within the tolerance.
+set root_net [lindex $taps 0 0]
+proc latest_partition {} {
+  global partition_clock_pins
+  return [tcl::mathfunc::max {*}[lmap iterm $partition_clock_pins {balanced_offset $iterm}]]
+}
+
+proc pad_root {root_net count} {
+  global dbu
+  for {set index 0} {$index < $count} {incr index} {
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clkbuf_partition* [[$iterm getInst] getName]]} {
+        lappend loads [sta::find_pin [$iterm getName]]
+      }
+    }
+    lassign [pin_center [net_driver $root_net]] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_root_pad -net_name clknet_root_pad
+  }
+  update_clock_timing
+}
+
+set root_pads [pad_until latest_partition [list pad_root $root_net]]
+set late [latest_partition]
+puts [format "register tree: %d pad stages after %s, latest partition %.1f ps" $root_pads [$root_net getName] $late]
+
+foreach iterm $partition_clock_pins {
+  set name [[$iterm getInst] getName]
+  set pads 0
+  while {[balanced_offset $iterm] < -$tolerance && $pads < 12} {
+    pad_before [[dict get $pin_buffers $name] findITerm A] clkbuf_partition_pad
+    incr pads
+    update_clock_timing
+  }
+  puts [format "%s: %d pad stages, offset %.1f ps slow, %.1f ps fast" $name $pads \
+    [partition_offset $iterm slow] [partition_offset $iterm fast]]
+}
+
+# axi_clk
+# axi_clk has its own port and a short tree. Paths between the two clocks
+# are timed as synchronous from aligned pins, so its root is padded until
+# the two means agree.
+set axi_net [[$block findBTerm axi_clk] getNet]
+if {[llength [$axi_net getITerms]] != 1} {
+  error "axi_clk drives [llength [$axi_net getITerms]] pins, not its tree's root alone"
+}
+proc axi_gap {} {
+  return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+}
+proc pad_axi {axi_net count} {
+  for {set index 0} {$index < $count} {incr index} {
+    pad_before [lindex [$axi_net getITerms] 0] clkbuf_axi_pad
+  }
+  update_clock_timing
+}
+set pads [pad_until axi_gap [list pad_axi $axi_net]]
+puts [format "axi_clk: %d pad stages, mean %.1f ps against %.1f ps for core_clk" $pads \
+  [mean_clock_arrival axi_clk slow] [mean_clock_arrival core_clk slow]]
+
+detailed_placement
+update_clock_timing
+report_clock_tree $report.tree.rpt
+report_clock_alignment $report.alignment.rpt
+write_stage $out_dir/4_1_tree.odb
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "tree"} {
+  exit
+}
+
+# port budgets from the balanced tree
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_stage_timing "before repair" $report.before.rpt
+
+# timing repair at both corners
+# Setup is repaired with scan_en held at 0, as in both sign-off modes, and
+# gets 20 ps of margin for the step to global route. Hold is repaired with
+# scan_en free, so that the shift paths are covered, and with 10 ps of
+# margin, because flat timing reads hold across a partition's edge 4 to 6 ps
+# worse than the partition's view does. The LVT delay cells, which the
+# platform's don't-use list bars, are freed for hold repair alone.
+set start [clock seconds]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -setup_margin 20
+unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10
+set_dont_use {HB*xp67_ASAP7_75t_L}
+puts "repair_timing: [expr {[clock seconds] - $start}] s"
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing "after repair" $report.after.rpt
+report_clock_tree $report.tree_final.rpt
+report_clock_alignment $report.alignment_final.rpt
+report_cell_summary $report.summary.rpt
+write_stage $out_dir/4_cts.odb

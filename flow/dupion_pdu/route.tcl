@@ -1,0 +1,150 @@
+# dupion_pdu routing: global route and its judgement, detailed route, fill
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/libraries.tcl
+source $flow_dir/dupion_pdu/settings.tcl
+source $flow_dir/dupion_pdu/reports.tcl
+set_thread_count 4
+
+set out_dir $::env(OUT_DIR)
+set view_dir $::env(VIEW_DIR)
+set sdc $::env(SDC)
+file mkdir $out_dir/reports
+set report $out_dir/reports/route
+
+read_kit_lefs
+read_lef $view_dir/$partition_master.lef
+read_kit_liberty {slow fast}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $view_dir/${partition_master}_$corner.lib
+}
+# START_AT=drt takes up a run from its 5_1_grt.odb.
+set resume [expr {[info exists ::env(START_AT)] && $::env(START_AT) eq "drt"}]
+read_db [expr {$resume ? "$out_dir/5_1_grt.odb" : "$out_dir/4_cts.odb"}]
+set_kit_rc
+foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_kit_dont_use
+
+# The port budgets count from the mean arrival, so the SDC is read once
+# parasitics are estimated.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Signals use M2 to M7 and the tree M4 to M7. M8 and M9 carry only the
+# grid, and the fuse keep-out is obstructed on M1 to M7 by the floorplan.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+if {!$resume} {
+# global route
+# With 0.2 on M4 to M7, as in the partition, 57 gcell edges overflowed, all
+# horizontal and all at the hub (x 190 to 199 um, y 159 to 175 um), where
+# the header bus turns towards the four partitions. Everywhere else usage
+# stayed near 21%, so M4 and M6, the horizontal layers above M2, keep more
+# of their tracks.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.2
+set start [clock seconds]
+global_route -guide_file $out_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $report.congestion.rpt -verbose
+puts "global_route: [expr {[clock seconds] - $start}] s"
+
+# timing at global route
+estimate_parasitics -global_routing
+set timing [report_stage_timing "global route" $report.grt.rpt]
+report_clock_tree $report.grt_tree.rpt
+report_clock_alignment $report.grt_alignment.rpt
+
+# Repair here only tops up a small miss. A larger one means that the clock
+# tree stage is wrong, and the run stops. The tagger's write-back into the
+# sequence table (read, bypass, increment, wdata_in in one cycle) is the
+# worst setup path. It read -29 ps after the tree and -61 ps here, so the
+# limit for repair is 100 ps.
+proc check_timing_at_route {timing setup_limit hold_limit} {
+  set setup [tcl::mathfunc::min [lindex [dict get $timing slow] 0] [lindex [dict get $timing fast] 0]]
+  set hold [tcl::mathfunc::min [lindex [dict get $timing slow] 2] [lindex [dict get $timing fast] 2]]
+  if {$setup < $setup_limit || $hold < $hold_limit} {
+    error "global route: setup $setup ps, hold $hold ps, limits $setup_limit and $hold_limit ps"
+  }
+  return [expr {$setup < 0.0 || $hold < 0.0}]
+}
+
+if {[check_timing_at_route $timing -100.0 -50.0]} {
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100 -setup_margin 20
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use {HB*xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 10
+  set_dont_use {HB*xp67_ASAP7_75t_L}
+  detailed_placement
+  check_placement
+  global_route -guide_file $out_dir/route.guide -congestion_iterations 50 -verbose
+  estimate_parasitics -global_routing
+  set timing [report_stage_timing "global route, repaired" $report.grt_repair.rpt]
+  check_timing_at_route $timing -30.0 -5.0
+}
+
+# antennas
+# ASAP7's technology LEF has no antenna rules, so this finds nothing unless
+# that changes.
+set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break antenna rules, see $report.antenna.rpt"
+}
+global_connect
+write_stage $out_dir/5_1_grt.odb
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "grt"} {
+  exit
+}
+}
+
+# off-track partition pins
+# P1 (R180) and P3 (MY) are mirrored in x and aligned for their M3 pins, so
+# every M5 pin of theirs stands 6 nm off the top's M5 tracks. The router
+# found no access point for their clk pins (DRT-0073) and warned of 1,001
+# pins whose centre no track crosses (DRT-0419). A second M5 pattern, on the
+# pins' own pitch, is laid over the two partitions' width for the router.
+set block [ord::get_db_block]
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+foreach name {u_group1 u_group3} {
+  set inst [$block findInst $name]
+  if {[$inst getOrient] ni {MY R180}} {
+    error "$name is [$inst getOrient], not mirrored in x"
+  }
+}
+set inst [$block findInst u_group1]
+set box [$inst getBBox]
+set pin_box [[$inst findITerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+set first [expr {[$box xMin] + (($pin_x - [$box xMin]) % $m5_pitch)}]
+$m5_grid addGridPatternX $first [expr {([$box xMax] - $first) / $m5_pitch + 1}] $m5_pitch
+puts [format "M5 tracks for the mirrored partitions from x %.3f um" [expr {double($first) / [$block getDbUnitsPerMicron]}]]
+
+# detailed route
+set start [clock seconds]
+detailed_route -output_drc $report.drc.rpt -verbose 1
+puts "detailed_route: [expr {[clock seconds] - $start}] s"
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report.drc.rpt]]]
+puts "router violations: $violations"
+if {$violations > 0} {
+  write_stage $out_dir/5_route_violations.odb
+  error "$violations router violations, see $report.drc.rpt"
+}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+check_rows_filled
+
+report_cell_summary $report.summary.rpt
+write_stage $out_dir/5_route.odb

@@ -99,3 +99,53 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - 47,934 cells, logic region 31.0%
      - this table
+   * - cts-1
+     - dupion_pdu
+     - clock tree, repaired
+     - -29.5
+     - -98.4
+     - +5.8
+     - --
+     - --
+     - 52,014 cells, 6,845 um2, 13.1% SLVT
+     - dupion_pdu/clock_tree.rst
+   * - grt-1
+     - dupion_pdu
+     - global route, repaired
+     - +20.4
+     - 0
+     - +6.2
+     - 0 (57 with the partition's adjustments)
+     - --
+     - 650,000 um of wire
+     - dupion_pdu/routing.rst
+   * - drt-1
+     - dupion_pdu
+     - detailed route, stopped in its third pass
+     - --
+     - --
+     - --
+     - 0
+     - 315 markers at 60% of pass 3
+     - --
+     - dupion_pdu/routing.rst
+   * - signoff-1
+     - pdu_group
+     - whole sign-off of route-1
+     - +26.6
+     - 0
+     - -5.3
+     - 0
+     - 0
+     - 23 checks pass; gatesim, ir, slack, electrical, record fail
+     - pdu_group/signoff_1.rst
+   * - eco-1
+     - pdu_group
+     - ECO round on the routed database (scratch)
+     - +26.6
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 5 slew misses left (worst 499 ps)
+     - pdu_group/eco_hold_slew.rst

@@ -12,43 +12,57 @@ with 28 SRAMs in all.
 
 ![Placed top level](runs/dupion_pdu_place.png)
 
-The picture is the placed top of commit FIGURES_COMMIT: the four partitions
-around the spine, P3 raised over the fuse keep-out at the southeast corner.
+The placed top: four partitions around the spine, P3 raised over the fuse
+keep-out at the southeast corner. The routed partition is in
+`runs/pdu_group_final.png`.
 
 ## Targets
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Core clock | 850 MHz at SS | placed: top +172 ps, partition +47 ps setup slack | runs/placement.rst |
-| Throughput | 1 packet per cycle | BENCH_PPC | bench run `test=workload` |
-| Header latency | 13 cycles | BENCH_HL | bench run `test=latency` |
-| Release to reclaimable | 5 cycles | BENCH_RL | bench run `test=latency` |
-| Utilization, partition | 52% | 51.8% placed | runs/placement.rst |
-| Utilization, top logic | 52% | 31.0% placed (open) | runs/placement.rst |
-| Channels between partitions | at most 12 um | 11.97 um | doc/floorplan.rst |
-| SLVT share | at most 32% per level | 18.6% partition, 14.1% top (placed) | runs/placement.rst |
-| Setup and hold, every mode and corner | 0 ps | not yet routed | |
-| Static IR drop | 0.6% partition, 1.4% top | not yet run | |
-| Cells | about 105,000 placed | 132,000 placed (4 x 21,035 + 48,018) | runs/placement.rst |
+Figures are from the runs of commit 1bb8d80 and earlier, named in
+`runs/README.rst`. Timing before the whole sign-off uses the flow's own
+extraction or estimates; every SRAM figure rests on the kit's typical-only
+SRAM models and is an estimate.
 
-Figures marked placed come from placement with estimated parasitics, ideal
-clocks and the locked uncertainty and derates; they are estimates, not
-sign-off. The SRAM views are the kit's typical-only models, so every figure
-that depends on SRAM timing or power is an estimate too.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup | 850 MHz at SS | partition +26.6 ps (sign-off, routed); top +20.4 ps (global route) | signoff-1, grt-1 |
+| Hold | 0 ps, every corner | partition -5.3 ps at FF on one endpoint before the ECO, +0.2 ps after it; top +6.2 ps (global route) | signoff-1, eco-1, grt-1 |
+| Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
+| Header latency | at most 13 cycles | 9 | bench `test=latency` |
+| Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |
+| Utilization, partition | 52% | 53.4% routed | signoff-1 |
+| Utilization, top logic | 52% | 31.0% (open) | place-2 |
+| Channels between partitions | at most 12 um | 11.97 um | place-2 |
+| SLVT share | at most 32% per level | 16.6% partition, 13.1% top | signoff-1, cts-1 |
+| Static IR drop | 0.6% partition, 1.4% top | partition 0.673% (open); top not run | signoff-1 |
+| Clock slew at register pins, typical | 60 ps | partition 30.5 ps; top 68.5 ps at the tree stage (open) | signoff-1, cts-1 |
+| Cells | about 105,000 placed | 4 x 23,700 + 52,014 = 146,800 | signoff-1, cts-1 |
+| Coverage | 90% lines and branches | 100% and 100% (partition run) | signoff-1 |
+| Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 29 and 20 | CI |
 
 ## Status
 
 Closed:
 
-- Specification, integration notes, review table, protocol models.
-- RTL of every unit at full size, testbench from the specification.
-- Constraints by mode, synthesis, floorplan and placement of both levels.
+- Specification, interface, integration notes, review table with every
+  finding covered, protocol models (`make model`).
+- RTL of every unit at full size; testbench from the specification, 12 runs,
+  all passing; mutants at both levels in CI.
+- Constraints by mode; synthesis, floorplan and placement of both levels on
+  designed floorplans; the partition routed with 0 router violations and a
+  GDS.
+- Own checks: floorplan and scan rules, four-state reset simulation, scan
+  shift through all 48 chains (placed netlists), flat timing, SLVT share, bump
+  sources.
 
-Open (each is listed in `signoff/pending` or `tb/pending` with its figure):
+Open, each listed in `signoff/pending` with its figure:
 
-- Clock trees, routing, GDS and the full sign-off runs of both levels.
-- The top's logic utilization: its region is set by the partitions and the
-  west-edge pins, not by its logic.
+- Partition: IR drop 0.673% against 0.6%, and 5 slew misses left after the
+  ECO round.
+- Top: detailed route unfinished, so no GDS and no whole sign-off run; clock
+  slew 68.5 ps against 60 ps at typical; logic utilization 31% against 52%,
+  because the region is set by the west pins and the partitions.
+- Coverage in CI and RTL freeze are not declared yet.
 
 Not signed off: no level has a SIGNOFF PASS yet.
 

@@ -141,7 +141,7 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - pdu_group/signoff_1.rst
    * - eco-1
      - pdu_group
-     - ECO round on the routed database (scratch)
+     - ECO round on the routed database, then finish (6_final rebuilt at 09:43)
      - +26.6
      - 0
      - +0.2

@@ -26,7 +26,7 @@ SRAM models and is an estimate.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 850 MHz at SS | partition +26.6 ps (sign-off, routed); top +20.4 ps (global route) | signoff-1, grt-1 |
-| Hold | 0 ps, every corner | partition -5.3 ps at FF on one endpoint before the ECO, +0.2 ps after it; top +6.2 ps (global route) | signoff-1, eco-1, grt-1 |
+| Hold | 0 ps, every corner | partition -5.3 ps at FF on one endpoint before the ECO, +0.2 ps after it (6_final rebuilt with the ECO); top +6.2 ps (global route) | signoff-1, eco-1, grt-1 |
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |

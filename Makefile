@@ -22,8 +22,8 @@ include flow/flow.mk
 
 # Function of both levels: lock, design, testbench and mutants
 bench:
-	signoff run signoff/pdu_group.toml --only lock,design,bench,mutants
-	signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants
+	signoff run signoff/pdu_group.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants,coverage
 
 test:
 	scripts/ci_test.sh

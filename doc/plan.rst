@@ -250,6 +250,31 @@ The top's logic fills 31% of its region at placement, against 52%. Its region
 is the spine, whose height the west pins set and whose length the partitions
 set, so the top is bounded by pins and partitions rather than by its logic.
 
+RTL freeze
+----------
+
+The RTL is frozen from the revision that adds this section. Coverage of all
+bench runs together stood at 100% of lines and branches in the partition and
+99.5% of lines and 99.3% of branches at the top when it was declared, and CI
+checks it on every landing. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and its commit names it.
+
+The outlines are frozen with it. The partition's comes from 52%
+utilization of its own cells and macros, as the floorplan document derives
+it. The top's is set by the four partitions, the 12 um channels, the cluster
+bands and the 1,222 west pins. Its own logic fills only 31% of the region
+that is left for it, so the top's utilization target is not met and stays
+an open item.
+
+=========  ========================  ========================  ==============
+Level      Die (um)                  Core (um)                 Die area (um2)
+=========  ========================  ========================  ==============
+pdu_group  176.688 x 111.240         174.528 x 109.080,        19,654.8
+                                     at (1.08, 1.08)
+dupion_pdu 369.414 x 310.770         367.254 x 308.610,        114,802.8
+                                     at (1.08, 1.08)
+=========  ========================  ========================  ==============
+
 Power
 -----
 

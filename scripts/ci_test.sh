@@ -28,9 +28,9 @@ step model-self-test python3 model/pdu_model.py --self-test
 step xcheck-rtl make xcheck-rtl
 
 # Function of both levels, in the background while the flow runs
-( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants > build/ci/function-pdu_group.log 2>&1
+( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants,coverage > build/ci/function-pdu_group.log 2>&1
   echo $? > build/ci/function-pdu_group.rc
-  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants > build/ci/function-dupion_pdu.log 2>&1
+  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants,coverage > build/ci/function-dupion_pdu.log 2>&1
   echo $? > build/ci/function-dupion_pdu.rc ) &
 bench_job=$!
 

@@ -46,8 +46,9 @@ Closed:
 
 - Specification, interface, integration notes, review table with every
   finding covered, protocol models (`make model`).
-- RTL of every unit at full size; testbench from the specification, 12 runs,
-  all passing; mutants at both levels in CI.
+- RTL of every unit at full size, frozen with the outlines of both levels
+  (specification, section RTL freeze); testbench from the specification, 12
+  runs, all passing; mutants and coverage at both levels in CI.
 - Constraints by mode; synthesis, floorplan and placement of both levels on
   designed floorplans; the partition routed with 0 router violations and a
   GDS.
@@ -62,7 +63,6 @@ Open, each listed in `signoff/pending` with its figure:
 - Top: detailed route unfinished, so no GDS and no whole sign-off run; clock
   slew 68.5 ps against 60 ps at typical; logic utilization 31% against 52%,
   because the region is set by the west pins and the partitions.
-- Coverage in CI and RTL freeze are not declared yet.
 
 Not signed off: no level has a SIGNOFF PASS yet.
 
@@ -76,8 +76,8 @@ also uses the Debian package `rumur`, which it installs when missing.
 ## Testing
 
 `make test` is what CI runs (`.ci/run`): the reference model's self-test,
-the four-state reset check, `signoff run --only lock,design,bench,mutants` at
-both levels, synthesis and the partition's flow through global placement with
+the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
 prints one line per step and ends with `ci: N passed, N failed`.
 

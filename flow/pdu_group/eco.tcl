@@ -104,6 +104,66 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 global_route -start_incremental
 
 set start [clock seconds]
+
+# Load pins that extraction puts over the slew limit sit at the end of
+# wires that detour around the header SRAMs. The resizer times a net that
+# it has just split without a wire (EST-0027), so its buffer beside the
+# driver looked like a cure and left the long wire behind it. Each such net
+# gets a buffer halfway along, driving only the loads over the limit.
+proc slew_violator_pins {} {
+  set pins {}
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "slew violator $name is not a pin"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set far_loads [dict create]
+foreach pin [slew_violator_pins] {
+  if {[sta::pin_direction $pin] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  dict lappend far_loads [[$iterm getNet] getName] [list $pin $iterm]
+}
+set far_buffers 0
+dict for {net_name loads} $far_loads {
+  set net [$block findNet $net_name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {}} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    lassign [[lindex $load 1] getAvgXY] found x y
+    set load_x [expr {$load_x + $x / [llength $loads]}]
+    set load_y [expr {$load_y + $y / [llength $loads]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap load $loads {lindex $load 0}] -location $location
+  incr far_buffers
+}
+puts "far-end slew: $far_buffers buffers inserted halfway on [dict size $far_loads] nets"
+
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}

@@ -248,6 +248,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -256,11 +257,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 # own cross them and reach the core's M6 straps. The grid's halo stays
 # inside the row halo, or the first rail beside a macro loses its vias
 # (PDN-0195) and floats.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [$header_master getName] \
   -orient {R0 MY} -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The first sign-off read the worst VSS drop (0.673% against 0.6%) beside
+# the metadata register files. Their straps are at half the header SRAMs'
+# pitch, which doubles the vias from their M4 bars up to the M6 pins. Extra
+# core straps from there to the east edge, tried first, made a clock net
+# detour at global route (80 ps, and a 52 ps hold miss), so the change stays
+# over the macros.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells [$meta_master getName] \
+  -orient {R0 MY} -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
 

@@ -72,10 +72,12 @@ if {[check_timing_at_route $timing -50.0 -50.0]} {
 # left 35 pins over the slew limit. The few nets that this repair changes
 # are routed incrementally, and the stage stops if any slew, capacitance or
 # fanout miss remains, since detailed routing would only carry it into the
-# layout. Hold is repaired again behind it, because one trial read a fast
+# layout. The slew margin is 30%, because extraction of the first routed
+# layout read up to 56% more slew than this estimate on nets that detour
+# around the header SRAMs. Hold is repaired again behind it, because one trial read a fast
 # hold miss of 9.8 ps after the buffering.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -setup_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_L}

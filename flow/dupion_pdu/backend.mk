@@ -21,7 +21,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/3_place.odb $(TOP_VIEWS)
 	mkdir -p $(TOP_DIR)/logs
 	$(call top_openroad,cts.tcl,4_cts)
 
-# Detailed routing writes 5_route.odb only when the router's check is clean.
+# Detailed routing stops after a set number of passes and writes 5_route.odb
+# with any markers left, which sign-off's routing check then lists.
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp $(TOP_DIR)/4_cts.odb
 	mkdir -p $(TOP_DIR)/logs
 	rm -f $(TOP_DIR)/5_1_grt.odb

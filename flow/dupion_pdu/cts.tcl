@@ -4,7 +4,6 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/dupion_pdu/settings.tcl
 source $flow_dir/dupion_pdu/reports.tcl
-set_thread_count 4
 
 set out_dir $::env(OUT_DIR)
 set view_dir $::env(VIEW_DIR)
@@ -124,6 +123,93 @@ set_propagated_clock [all_clocks]
 update_clock_timing
 repair_clock_nets
 update_clock_timing
+
+# clock slew
+# The tree builder sizes for latency and skew. On the first build the
+# registers' clock pins read 81 ps at the slow corner and 68.5 ps at the
+# typical one, against sign-off's 60 ps, and the worst were behind the
+# header stages' ICGx1 gates. Every driver of a clock net whose sinks are
+# over the target at the slow corner is upsized one step a round, before
+# the tree is balanced, so the balance sees the final drivers.
+set clock_slew_target 52.0
+set upsize_steps {
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+proc next_size {master} {
+  global upsize_steps
+  set index [lsearch -exact $upsize_steps $master]
+  if {$index < 0 || [string range [lindex $upsize_steps $index+1] 0 2] ne [string range $master 0 2]} {
+    return {}
+  }
+  return [lindex $upsize_steps $index+1]
+}
+
+# Nets of both trees, from the clk and axi_clk ports through buffers,
+# inverters and clock gates
+proc both_clock_trees {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm axi_clk] getNet]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach iterm [[lindex $queue $index] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $queue
+}
+
+proc clock_slew_misses {target corner} {
+  set scene [sta::find_scene $corner]
+  set misses {}
+  foreach net [both_clock_trees] {
+    set driver {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      foreach vertex [[sta::find_pin [$iterm getName]] vertices] {
+        set worst [expr {max($worst, [$vertex slew_scenes_string rise $scene max 0 3])}]
+      }
+    }
+    if {$driver ne {} && $worst > $target} {
+      lappend misses [list $driver $worst]
+    }
+  }
+  return $misses
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set misses [clock_slew_misses $clock_slew_target slow]
+  set resized 0
+  set stuck {}
+  foreach miss $misses {
+    lassign $miss inst slew
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger eq {}} {
+      lappend stuck [format "%s (%s, %.1f ps)" [$inst getName] [[$inst getMaster] getName] $slew]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    incr resized
+  }
+  puts "clock slew, round $round: [llength $misses] drivers over $clock_slew_target ps, $resized upsized"
+  if {$stuck ne {}} {
+    puts "clock slew: no larger size for [join $stuck {, }]"
+  }
+  if {$resized == 0} {
+    break
+  }
+  update_clock_timing
+}
 
 # Tree balancing
 # Three kinds of clock sink have a tree of their own behind them, so the

@@ -3,7 +3,6 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/dupion_pdu/settings.tcl
-set_thread_count 4
 
 set out_dir $::env(OUT_DIR)
 set view_dir $::env(VIEW_DIR)

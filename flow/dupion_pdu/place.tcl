@@ -4,7 +4,6 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/dupion_pdu/settings.tcl
-set_thread_count 4
 
 set out_dir $::env(OUT_DIR)
 set view_dir $::env(VIEW_DIR)
@@ -87,11 +86,6 @@ puts "scan flops: [dict get [dict map {name flops} $domains {llength $flops}]]"
 # port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
-# global placement
-set start [clock seconds]
-global_placement -timing_driven -routability_driven -density $place_density
-puts "global placement: [expr {[clock seconds] - $start}] s"
-
 # port buffer bands
 # Cluster port buffers are fenced into the band between their partition and
 # the die edge, which holds nothing else. The fences are set after global
@@ -133,6 +127,20 @@ set bands [dict create \
   north [list [$core xMin] [expr {$p0_y1 + $halo}] [$core xMax] [$core yMax]] \
   south [list [$core xMin] [$core yMin] $p2_x1 [expr {$p2_y0 - $halo}]] \
   escape [list $p3_x0 [$core yMin] $keep_x0 [expr {$p3_y0 - $halo}]]]
+
+# global placement
+# The escape band under P3 is almost empty while the spine is spread, so at
+# the spine's density the placer filled it with hub logic, which the band's
+# fence then evicted and legalization could not place (DPL-0036, 15 cells).
+# The band is blocked above the die edge's port-buffer strip for the
+# placement only.
+lassign [dict get $bands escape] escape_x0 escape_y0 escape_x1 escape_y1
+set escape_blockage [odb::dbBlockage_create $block $escape_x0 [expr {$escape_y0 + round($cluster_band * $dbu)}] $escape_x1 $escape_y1]
+set start [clock seconds]
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+puts "global placement: [expr {[clock seconds] - $start}] s"
+odb::dbBlockage_destroy $escape_blockage
 
 set regions [dict create]
 dict for {name box} $bands {

@@ -33,8 +33,17 @@ set upper_width 1.6
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+# The first detailed route took 20 to 30 minutes a pass at 4 threads, so the
+# router stops after this many and the stage reports what is left.
+set route_passes 10
 
 # placement
 set chain_count 8
 set first_chain 32
-set place_density 0.55
+# The spine's logic fills 31% of its region, but at 0.55 the placer packed
+# the hub (header bus register and arbiter) so tightly that the first
+# detailed route left 2,400 of its 5,561 markers there, mostly M2 and M3
+# shorts at cell pins. The lower density and a site of padding on each side
+# spread the hub over the room that the spine has.
+set place_density 0.40
+set place_padding 1

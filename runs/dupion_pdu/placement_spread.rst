@@ -1,0 +1,68 @@
+Top placement: spreading the hub
+================================
+
+The first detailed route of the top left 5,561 markers after its second
+pass, and about 2,400 of them lay in the hub (x 160 to 240 um, y 160 to
+200 um), where the header bus register and the arbiter meet the four
+partitions' ``hb_`` pins. Most were M2 and M3 shorts and end-of-line
+keep-outs at cell pins. The spine's logic fills only 31% of its region, but
+global placement at a target density of 0.55 had packed the hub to that
+density. The fix is to spread the hub over the room that the spine has: a
+target density of 0.40 in ``flow/dupion_pdu/settings.tcl``, and one site of
+padding on each side of every cell in global placement only.
+
+Escape band
+-----------
+
+The first placement at 0.40 stopped in legalization::
+
+    Total Placement Failures:         15
+    [INFO DPL-0035]  u_header/hb_meta\[26\]$_DFF_P_
+    [INFO DPL-0035]  u_arbiter/place12583
+    [ERROR DPL-0036] Detailed placement failed.
+
+Two of the cells, read back from ``3_1_gpl.odb``, stood at y = 44.4 um in
+the escape band under P3, which is fenced for P3's cluster port buffers
+only. The band is nearly empty during global placement (2,144 port buffers
+in about 5,600 um2), so the lower density let hub logic flow into it
+through the channel between P2 and P3. The fence then evicted those cells,
+and the nearest free rows were more than the legalizer's 100 rows away.
+``place.tcl`` now blocks the escape band above its lowest 6 um (the strip
+along the die edge that the port buffers need) during global placement
+only, and removes the blockage before the fences are set.
+
+Trial
+-----
+
+Both densities were tried with the blockage and the padding, on views of
+the partition's clock-tree database (``4_cts``), as scratch runs to global
+route at 3 threads each. Setup is at the slow corner and hold at the fast
+corner, in ps, with ``scan_en`` held at 0 for setup.
+
+======================================  ===========  ===========
+Figure                                  0.40         0.55
+======================================  ===========  ===========
+placement HPWL after legalization       568,074 um   490,995 um
+placed setup WNS (estimate)             +105.1       +54.4
+clock tree, setup WNS after repair      +17.5        -66.1
+clock tree, hold WNS after repair       +7.8         +6.3
+======================================  ===========  ===========
+
+In the placement pictures the cells cover the whole spine evenly at 0.40.
+At 0.55 they pack the spine's east end and the channel between P1 and P3,
+and leave empty rows around the sequence-table SRAMs. The lower density was kept. The 0.55 trial was
+stopped after its clock tree.
+
+Clock slew
+----------
+
+The clock tree stage now upsizes the driver of every clock net whose sinks
+read over 52 ps at the slow corner, one size a round, before the tree is
+balanced. In the 0.40 trial the first round upsized 16 of 17 drivers and
+the second 5 of 9, and the register clock pins then read at most 45.6 ps at
+the slow corner (81.0 ps in the first build). Seven drivers stayed over the
+target with no larger size: three BUFx16f of the register tree (80 to
+91 ps), three BUFx16f behind the header stages' clock gates (53 to 63 ps)
+and one BUFx12f wire repeater (74 ps). The worst tree pin was the input of
+the clock repeater towards P3 (``clkbuf_partition_u_group3_repeater1/A``,
+125.6 ps at the slow corner).

@@ -231,22 +231,43 @@ global_route -end_incremental -verbose
 
 # detailed route
 # The router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair did not touch. The nets that the error names lose their
-# wires too, and the router runs again.
-proc nets_in_message {message} {
+# that the repair did not touch. Its Tcl error holds only the code, and
+# the log file is written only at exit, so the router's messages are also
+# kept in a string, from which the pin is read. The nets of that pin's cell
+# and of the cells beside it lose their wires, and the router runs again.
+proc pins_without_access {text} {
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+proc nets_around_pin {name} {
   set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "DRT-1231 names $name, which is not a pin"
+  }
+  set box [[$iterm getInst] getBBox]
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
   set nets {}
-  foreach token [regexp -all -inline {\S+} $message] {
-    set token [string trim $token {.,;:()'"}]
-    set net [$block findNet $token]
-    if {$net eq "NULL" && [string first / $token] > 0} {
-      set iterm [$block findITerm $token]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
     }
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
     }
   }
   return $nets
@@ -254,13 +275,28 @@ proc nets_in_message {message} {
 
 set start [clock seconds]
 set attempt 1
-while {[catch {detailed_route -output_drc $report.drc.rpt -verbose 1} message]} {
+set retried {}
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report.drc.rpt -verbose 1} message]
+  set router_text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   puts "detailed_route, attempt $attempt: $message"
-  set nets [nets_in_message $message]
-  if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $attempt >= 3} {
+  set pins [lmap pin [pins_without_access $router_text] {
+    if {[lsearch -exact $retried $pin] >= 0} continue
+    set pin
+  }]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
     error "detailed_route failed: $message"
   }
-  puts "DRT-1231: wires removed from [destroy_wires $nets] of [llength $nets] nets: [lmap net $nets {$net getName}]"
+  set nets {}
+  foreach pin $pins {
+    lappend retried $pin
+    set nets [concat $nets [nets_around_pin $pin]]
+  }
+  puts "DRT-1231 on $pins: wires removed from [destroy_wires [lsort -unique $nets]] nets"
   incr attempt
 }
 puts "detailed_route: [expr {[clock seconds] - $start}] s, $attempt attempts"

@@ -149,3 +149,53 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 5 slew misses left (worst 499 ps)
      - pdu_group/eco_hold_slew.rst
+   * - route-2
+     - pdu_group
+     - second build from an empty folder: register-file grid, 30% slew margin, detailed route
+     - +20.2 (extracted)
+     - 0
+     - -4.4 (one endpoint)
+     - 0
+     - 0
+     - 0 slew and capacitance misses on extraction
+     - pdu_group/second_build.rst
+   * - eco-2
+     - pdu_group
+     - ECO round on route-2; router stopped by DRT-1231 twice, third run retried the pin
+     - --
+     - --
+     - --
+     - --
+     - 73 markers before the stop
+     - 16 cells added or resized
+     - pdu_group/second_build.rst
+   * - signoff-2
+     - pdu_group
+     - whole sign-off of route-2 finished without the ECO round
+     - see record
+     - 0
+     - -4.4 (one endpoint, func and shift)
+     - 0
+     - 0
+     - see record
+     - pdu_group/second_build.rst
+   * - place-3
+     - dupion_pdu
+     - placement at 0.40 with padding, escape band blocked (trial at 0.55 beside it)
+     - +103.1
+     - 0
+     - -7.9 (slow, unrepaired)
+     - --
+     - --
+     - HPWL 569,153 um
+     - dupion_pdu/placement_spread.rst
+   * - grt-2
+     - dupion_pdu
+     - clock tree with slew upsizing, global route with overflow allowed, repaired
+     - +29.2
+     - 0
+     - +5.0
+     - 140
+     - --
+     - register clock slew 83.1 ps at SS on global-route parasitics
+     - dupion_pdu/placement_spread.rst

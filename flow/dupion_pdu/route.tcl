@@ -93,7 +93,10 @@ if {[check_timing_at_route $timing -100.0 -50.0]} {
   set_dont_use {HB*xp67_ASAP7_75t_L}
   detailed_placement
   check_placement
-  global_route -guide_file $out_dir/route.guide -congestion_iterations 20 -allow_congestion -verbose
+  # Without a report file of its own this call wrote its congestion report
+  # to a file with a control character for a name in the working folder.
+  global_route -guide_file $out_dir/route.guide -congestion_iterations 20 -allow_congestion \
+    -congestion_report_file $report.congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   set timing [report_stage_timing "global route, repaired" $report.grt_repair.rpt]
   check_timing_at_route $timing -30.0 -5.0

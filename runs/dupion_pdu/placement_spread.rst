@@ -66,3 +66,41 @@ target with no larger size: three BUFx16f of the register tree (80 to
 and one BUFx12f wire repeater (74 ps). The worst tree pin was the input of
 the clock repeater towards P3 (``clkbuf_partition_u_group3_repeater1/A``,
 125.6 ps at the slow corner).
+
+Build on the routed partition's views
+-------------------------------------
+
+The top was then built with ``make route-dupion_pdu NUM_CORES=8
+PARTITION_VIEW_STAGE=5_route``, on views written from the routed partition
+before its repair round (see Second partition build). Placement at 0.40
+read +103.1 ps of setup (HPWL 569,153 um). After the clock tree the
+register clock pins read at most 48.3 ps at the slow corner on the tree
+stage's estimate, but 83.1 ps on global-route parasitics, so the upsizing
+target of 52 ps holds only on the estimate. The worst tree pin on
+global-route parasitics was ``wire12827/A`` at 124.5 ps.
+
+Global routing stopped after its 20 iterations with 138 overflows (140
+after repair), all at the top of the channel between P0 and P1 and in the
+north band beside it (x 180 to 220 um, y 300 to 320 um)::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        645444   203690      31.56%        2 /  0 /  47
+    M4       1103412   294858      26.72%        2 /  0 /  40
+    M6        815331    86129      10.56%        2 /  0 /  43
+    Total    4954442  1142798      23.07%        6 /  2 / 138
+
+The trial with 0.15 on M4 and M6 had ended 50 iterations with 2,153
+overflows in the same place, after an hour. Timing on global-route
+parasitics, ``scan_en`` held at 0 for setup:
+
+==============  ============  ============  ==========  ==========
+Step            Setup slow    Setup TNS     Hold slow   Hold fast
+==============  ============  ============  ==========  ==========
+global route    -69.8         -297.1        +13.3       -7.1
+after repair    +29.2         0             +17.3       +5.0
+==============  ============  ============  ==========  ==========
+
+The channel between P0 and P1 is the next thing to fix in placement: the
+spread hub logic climbs it to the north band, where P1's cluster 15 pins
+start. A blockage over the channel's upper part during global placement,
+like the escape band's, is the obvious candidate. It was not tried.

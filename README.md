@@ -18,26 +18,27 @@ keep-out at the southeast corner. The routed partition is in
 
 ## Targets
 
-Figures are from the runs of commit 1bb8d80 and earlier, named in
-`runs/README.rst`. Timing before the whole sign-off uses the flow's own
-extraction or estimates; every SRAM figure rests on the kit's typical-only
-SRAM models and is an estimate.
+Partition figures are from its second build and sign-off (route-2 and
+signoff-2, scripts of commit 1448cc6), top figures from its third placement
+and second global route (place-3 and grt-2, scripts of commit 3ff3a94), all
+named in `runs/README.rst`. Top timing is on global-route parasitics. Every
+SRAM figure rests on the kit's typical-only SRAM models and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +26.6 ps (sign-off, routed); top +20.4 ps (global route) | signoff-1, grt-1 |
-| Hold | 0 ps, every corner | partition -5.3 ps at FF on one endpoint before the ECO, +0.2 ps after it (6_final rebuilt with the ECO); top +6.2 ps (global route) | signoff-1, eco-1, grt-1 |
+| Core clock, setup | 850 MHz at SS | partition +30.3 ps (sign-off, routed); top +29.2 ps (global route) | signoff-2, grt-2 |
+| Hold | 0 ps, every corner | partition -4.4 ps at FF on one scan endpoint (open); top +5.0 ps (global route) | signoff-2, grt-2 |
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |
-| Utilization, partition | 52% | 53.4% routed | signoff-1 |
+| Utilization, partition | 52% | 53.5% routed | signoff-2 |
 | Utilization, top logic | 52% | 31.0% (open) | place-2 |
 | Channels between partitions | at most 12 um | 11.97 um | place-2 |
-| SLVT share | at most 32% per level | 16.6% partition, 13.1% top | signoff-1, cts-1 |
-| Static IR drop | 0.6% partition, 1.4% top | partition 0.673% (open); top not run | signoff-1 |
-| Clock slew at register pins, typical | 60 ps | partition 30.5 ps; top 68.5 ps at the tree stage (open) | signoff-1, cts-1 |
-| Cells | about 105,000 placed | 4 x 23,700 + 52,014 = 146,800 | signoff-1, cts-1 |
-| Coverage | 90% lines and branches | 100% and 100% (partition run) | signoff-1 |
+| SLVT share | at most 32% per level | 16.6% partition, 13.1% top (first build; not measured again) | signoff-1, cts-1 |
+| Static IR drop | 0.6% partition, 1.4% top | partition 0.669% (open); top not run | signoff-2 |
+| Clock slew at register pins, typical | 60 ps | partition 30.4 ps; top 83.1 ps at SS on global-route parasitics (open) | signoff-2, grt-2 |
+| Cells | about 105,000 placed | 4 x 23,845 + 52,014 (top at its first tree) = 147,394 | signoff-2, cts-1 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | signoff-2, CI |
 | Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 29 and 20 | CI |
 
 ## Status
@@ -50,19 +51,27 @@ Closed:
   (specification, section RTL freeze); testbench from the specification, 12
   runs, all passing; mutants and coverage at both levels in CI.
 - Constraints by mode; synthesis, floorplan and placement of both levels on
-  designed floorplans; the partition routed with 0 router violations and a
-  GDS.
+  designed floorplans; the partition routed with 0 router violations, a GDS
+  and a whole sign-off run (23 checks pass, `runs/signoff.csv` recorded).
 - Own checks: floorplan and scan rules, four-state reset simulation, scan
   shift through all 48 chains (placed netlists), flat timing, SLVT share, bump
-  sources.
+  sources. In this build only the four-state check was run again, on the
+  synthesized netlists of both levels (pass).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition: IR drop 0.673% against 0.6%, and 5 slew misses left after the
-  ECO round.
-- Top: detailed route unfinished, so no GDS and no whole sign-off run; clock
-  slew 68.5 ps against 60 ps at typical; logic utilization 31% against 52%,
-  because the region is set by the west pins and the partitions.
+- Partition: IR drop 0.669% against 0.6%; one hold miss of 4.4 ps at FF,
+  because the ECO round's router stopped with 62 markers and the signed-off
+  layout was finished without that round.
+- Top: detailed route not finished in this build (5,008 markers after its
+  third pass), so no GDS and no whole sign-off run; clock slew over 60 ps;
+  logic utilization 31% against 52%, because the region is set by the west
+  pins and the partitions.
+- `make signoff` has not been run end to end. Its stage times so far, at 8
+  threads on a shared machine: partition synthesis to clock tree 11
+  minutes, route stage 89 minutes, ECO round 40 to 90 minutes; top
+  floorplan and placement 12 minutes, clock tree 23 minutes, global route
+  with its repair 23 minutes, detailed route over two hours and unfinished.
 
 Not signed off: no level has a SIGNOFF PASS yet.
 

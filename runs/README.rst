@@ -199,3 +199,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - register clock slew 83.1 ps at SS on global-route parasitics
      - dupion_pdu/placement_spread.rst
+   * - drt-2
+     - dupion_pdu
+     - detailed route of grt-2, 10 passes at 8 threads (133 minutes), fill
+     - --
+     - --
+     - --
+     - 140
+     - 5 markers (M3 against the supply)
+     - 665,600 um of wire
+     - dupion_pdu/placement_spread.rst

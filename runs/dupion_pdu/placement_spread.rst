@@ -100,6 +100,22 @@ global route    -69.8         -297.1        +13.3       -7.1
 after repair    +29.2         0             +17.3       +5.0
 ==============  ============  ============  ==========  ==========
 
+Detailed routing ran at 8 threads, capped at 10 passes, beside the
+partition's repair round. The passes converged much as on the first build,
+so spreading the hub did not lower the first pass's count (24,303 then).
+The first three passes took 33, 36 and 24 minutes::
+
+    pass        0       1       2      3     4     5     6     7     8     9
+    markers  22,473   5,472   5,008   180    32    24    24     7     6     5
+
+The first pass's markers were again mostly M2 end-of-line keep-outs (3,810),
+M3 shorts (1,933) and 492 ``Rect Only`` markers on M5, where the added M5
+track pattern over the mirrored partitions meets the kit's tracks. After
+pass 5 the 24 left were M3 shorts (15) and spacings (8) and one M5 spacing.
+The router stopped at its cap after 7,969 s with 5 markers, each an M3
+signal wire against a VDD or VSS shape (one short, four spacings), and the
+stage filled the rows and wrote ``5_route.odb`` with them, as it now does.
+
 The channel between P0 and P1 is the next thing to fix in placement: the
 spread hub logic climbs it to the north band, where P1's cluster 15 pins
 start. A blockage over the channel's upper part during global placement,

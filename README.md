@@ -63,15 +63,15 @@ Open, each listed in `signoff/pending` with its figure:
 - Partition: IR drop 0.669% against 0.6%; one hold miss of 4.4 ps at FF,
   because the ECO round's router stopped with 62 markers and the signed-off
   layout was finished without that round.
-- Top: detailed route not finished in this build (5,008 markers after its
-  third pass), so no GDS and no whole sign-off run; clock slew over 60 ps;
+- Top: detailed route ended its 10 passes with 5 markers (M3 against the
+  supply), and the top has no whole sign-off run yet; clock slew over 60 ps;
   logic utilization 31% against 52%, because the region is set by the west
   pins and the partitions.
 - `make signoff` has not been run end to end. Its stage times so far, at 8
   threads on a shared machine: partition synthesis to clock tree 11
   minutes, route stage 89 minutes, ECO round 40 to 90 minutes; top
   floorplan and placement 12 minutes, clock tree 23 minutes, global route
-  with its repair 23 minutes, detailed route over two hours and unfinished.
+  with its repair 23 minutes, detailed route 133 minutes (10 passes).
 
 Not signed off: no level has a SIGNOFF PASS yet.
 

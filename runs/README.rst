@@ -201,7 +201,7 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - dupion_pdu/placement_spread.rst
    * - drt-2
      - dupion_pdu
-     - detailed route of grt-2, 10 passes at 8 threads (133 minutes), fill
+     - detailed route of grt-2, 10 passes at 8 threads (133 minutes); stopped in fill (DPL-0050), no database
      - --
      - --
      - --

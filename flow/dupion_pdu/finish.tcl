@@ -39,7 +39,7 @@ global_connect
 # They are written before extraction, which drops the router's patches.
 write_stage $out_dir/6_final.odb
 write_def $out_dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out_dir/6_final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] $out_dir/6_final.v
 
 # GDS
 # The run-time .lyt names its LEFs relative to the DEF's folder, or the

@@ -152,8 +152,14 @@ if {$violations > 0} {
   puts "WARNING: $violations router violations left, see $report.drc.rpt"
 }
 
+# The routed database is saved before fill, since the first build lost 133
+# minutes of routing when fill stopped on an SLVT row (DPL-0050).
+write_stage $out_dir/5_2_route.odb
+
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each filler takes the threshold flavour of its neighbours, and the top
+# uses SLVT and RVT cells as well as LVT, so every flavour needs fillers.
+filler_placement [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement
 check_rows_filled

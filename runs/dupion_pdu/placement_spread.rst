@@ -113,8 +113,19 @@ M3 shorts (1,933) and 492 ``Rect Only`` markers on M5, where the added M5
 track pattern over the mirrored partitions meets the kit's tracks. After
 pass 5 the 24 left were M3 shorts (15) and spacings (8) and one M5 spacing.
 The router stopped at its cap after 7,969 s with 5 markers, each an M3
-signal wire against a VDD or VSS shape (one short, four spacings), and the
-stage filled the rows and wrote ``5_route.odb`` with them, as it now does.
+signal wire against a VDD or VSS shape (one short, four spacings). The
+stage then stopped in fill, and wrote no database::
+
+    WARNING: 5 router violations left, see .../reports/route.drc.rpt
+    [ERROR DPL-0050] No fillers found for SLVTN.
+    Error: route.tcl, 153 DPL-0050
+
+The top's fill named only the LVT fillers, while its rows hold SLVT and RVT
+cells too, and the stage saved nothing between the router and fill, so the
+routing was lost and the top has no GDS from this build. ``route.tcl`` now
+writes ``5_2_route.odb`` straight after the router and fills with the
+fillers of all three flavours, as the partition does, and ``finish.tcl``
+leaves all of them out of the netlist. Neither change has run yet.
 
 The channel between P0 and P1 is the next thing to fix in placement: the
 spread hub logic climbs it to the north band, where P1's cluster 15 pins

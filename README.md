@@ -64,7 +64,9 @@ Open, each listed in `signoff/pending` with its figure:
   because the ECO round's router stopped with 62 markers and the signed-off
   layout was finished without that round.
 - Top: detailed route ended its 10 passes with 5 markers (M3 against the
-  supply), and the top has no whole sign-off run yet; clock slew over 60 ps;
+  supply), but the stage then stopped in fill, which named no SLVT or RVT
+  fillers, and saved nothing, so the top has no GDS and no whole sign-off
+  run yet (fill and an earlier save are fixed in the scripts, not yet run); clock slew over 60 ps;
   logic utilization 31% against 52%, because the region is set by the west
   pins and the partitions.
 - `make signoff` has not been run end to end. Its stage times so far, at 8

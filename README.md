@@ -90,7 +90,9 @@ also uses the Debian package `rumur`, which it installs when missing.
 the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
-prints one line per step and ends with `ci: N passed, N failed`.
+prints one line per step and ends with `ci: N passed, N failed`. In a
+clean clone of commit db17399 with an empty HOME it passed 9 of 9 in about
+16 minutes, on a machine busy with two flow runs.
 
 Other targets:
 

@@ -28,6 +28,11 @@ bench:
 test:
 	scripts/ci_test.sh
 
-# Every level to GDS, then the sign-off runs and the project's own checks
-signoff: finish-pdu_group finish-dupion_pdu
-	scripts/signoff_all.sh
+# Every level to GDS, then the sign-off runs and the project's own checks.
+# The partition is finished first, in a make of its own, so that the top is
+# built against views of the finished partition: in a single make from a
+# clean checkout the view stage would be chosen before 6_final.odb exists.
+signoff:
+	$(MAKE) finish-pdu_group
+	$(MAKE) finish-dupion_pdu PARTITION_VIEW_STAGE=6_final
+	PARTITION_VIEW_STAGE=6_final scripts/signoff_all.sh

@@ -552,8 +552,10 @@ def top_utilization(layout, settings, level):
 
 
 def driver_port(net, through):
-    # The port behind a net, through buffers and clock gates
-    for _ in range(8):
+    # The port behind a net, through buffers and clock gates. A routed
+    # top's register clock passes 13 buffers from its port (clock tree,
+    # root pads and repeaters), so the walk allows 64 before it gives up.
+    for _ in range(64):
         if net.getBTerms():
             return net.getBTerms()[0].getName()
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]

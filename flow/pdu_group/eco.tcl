@@ -4,7 +4,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/libraries.tcl
 source $flow_dir/pdu_group/settings.tcl
 source $flow_dir/pdu_group/reports.tcl
-set_thread_count 4
+# The thread count comes from the command line (make NUM_CORES).
 
 set out_dir $::env(OUT_DIR)
 set sdc $::env(SDC)
@@ -96,7 +96,11 @@ foreach net [$block getNets] {
 # The margins cover nets that the repair adds, which have no parasitics
 # until the next extraction (EST-0027). Hold repair gets the small delay
 # cells only, because on the scan inputs HB3 and HB4 cost more setup at the
-# slow corner than the path has.
+# slow corner than the path has. The hold margin is 12 ps: the second
+# build's extraction read 16 endpoints under 8 ps and one at -4.4 ps, and
+# timing across the hierarchy, with the partition's clock entering from the
+# top's tree, can read hold inside a partition a few picoseconds worse than
+# the partition alone.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.3
@@ -167,7 +171,37 @@ puts "far-end slew: $far_buffers buffers inserted halfway on [dict size $far_loa
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8 -setup_margin 10
+repair_timing -hold -hold_margin 12 -setup_margin 10
+
+# hold misses that the repair left
+# In the second build's third ECO run the repair added 281 hold buffers but
+# left its worst endpoint, scan_in[2] to g_queues[0].u_queue/entries[11][1]
+# SI, at -4.4 ps (RSZ-0064), and extraction read -3.8 ps after routing. That
+# path already ends in two HB2 cells from the route stage, and its slow
+# setup slack is 75.8 ps. Each endpoint still missing hold gets an HB1 cell
+# in front of its pin, when its setup slack at the slow corner can pay for
+# it; a trial on the routed database moved that endpoint to +6.2 ps, with
+# setup at +57.5 ps.
+set hold_topups 0
+for {set round 1} {$round <= 2} {incr round} {
+  set inserted 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set setup_end [find_timing_paths -path_delay max -to $pin -corner slow]
+    if {[llength $setup_end] == 0 || [[lindex $setup_end 0] slack] < 50e-12} {
+      puts "hold top-up: [get_full_name $pin] left, setup slack cannot pay for a delay cell"
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name hold_topup_${round}_$inserted -net_name hold_topup_net_${round}_$inserted
+    incr inserted
+  }
+  incr hold_topups $inserted
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "hold top-up: $hold_topups delay cells"
 set_dont_use {HB*xp67_ASAP7_75t_L}
 puts "repair: [expr {[clock seconds] - $start}] s"
 
@@ -228,6 +262,20 @@ proc destroy_wires {nets} {
 }
 puts "ECO: [dict size $touched_cells] cells new, resized or moved, [llength $rerouted] nets to route, [destroy_wires $rerouted] wires removed"
 global_route -end_incremental -verbose
+
+# every net is routed again from its guide
+# The router's own check, run on the routed database as it is read back,
+# finds 204 markers (131 of them end-of-line keep-outs on M2 and M3) where
+# the route stage ended with none. An incremental round therefore reworks
+# the whole layout: in the second build it ended with 62 markers, clock
+# wires against the rails on M1 and M2, and stopped once on DRT-1231. Every
+# signal and clock wire is removed, and the router routes the whole
+# partition from the global routes, as the route stage did.
+set all_nets [lmap net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set net
+}]
+puts "full detailed route: wires removed from [destroy_wires $all_nets] of [llength $all_nets] nets"
 
 # detailed route
 # The router can stop on a pin without an access point (DRT-1231), on a net
@@ -326,7 +374,7 @@ set after [judge "after ECO, extracted" $report.after.rpt $out_dir/5_3_eco.spef]
 lassign $after timing rules
 set timing_misses [count_misses [list $timing {}]]
 if {$timing_misses > 0} {
-  file delete $out_dir/5_3_eco.odb
+  file rename -force $out_dir/5_3_eco.odb $out_dir/5_3_eco_timing.odb
   error "after ECO: $timing_misses corners miss setup or hold, see $report.after.rpt"
 }
 if {[count_misses [list {} $rules]] > 0} {

@@ -632,7 +632,46 @@
     $display("FIGURE release_latency_cycles %0d", release_latency_max);
     withhold = 1'b0;
     drain(1'b1);
+
+    // Beats of isolated headers, each writer bank alone
+    hold_min = 2;
+    hold_max = 8;
+    check_beat_spacing();
     finish_run(1'b1);
+  endtask
+
+  // Beat spacing with the unit idle: one header at a time to a single enabled cluster, every cluster
+  // in turn. No header write reaches the bank and the other writer of the partition has nothing to
+  // send, so nothing may hold back a beat and the three come on consecutive edges.
+  task automatic check_beat_spacing();
+    int c;
+    int g;
+    int headers;
+    headers = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        c = 4 * bank + (round + bank) % 4;
+        enable_write(32'h1 << c);
+        drain(1'b1);
+        clk_wait(8);
+        g = accepted_total;
+        traffic(ROM_MIN, 512, 1, 100);
+        wait_sent(packets_sent + 1, 100);
+        drain(1'b1);
+        if (pkt_state[g] != P_DELIVERED) begin
+          error($sformatf("order tag %0d to cluster %0d was not delivered", g - epoch_base, c));
+          continue;
+        end
+        check(pkt_cluster[g] == c, $sformatf("order tag %0d went to cluster %0d, the only one enabled is %0d",
+                                             g - epoch_base, pkt_cluster[g], c));
+        check(pkt_beat2_edge[g] - pkt_beat0_edge[g] == 2,
+              $sformatf("cluster %0d, idle unit: beat 2 of order tag %0d came %0d edges after beat 0, expected 2",
+                        pkt_cluster[g], g - epoch_base, pkt_beat2_edge[g] - pkt_beat0_edge[g]));
+        headers++;
+      end
+    end
+    check(headers == 32, $sformatf("%0d of 32 headers judged for beat spacing", headers));
+    enable_write('1);
   endtask
 
   task automatic run_mixed();

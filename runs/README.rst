@@ -209,3 +209,63 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 5 markers (M3 against the supply)
      - 665,600 um of wire
      - dupion_pdu/placement_spread.rst
+   * - eco-3a
+     - pdu_group
+     - ECO round, every net routed again from its guide, hold margin 12 (4 threads, 4,094 s of routing); stopped on a hold miss
+     - +29.97 (extracted)
+     - 0
+     - -3.82 (one endpoint)
+     - --
+     - 0
+     - 281 hold buffers
+     - pdu_group/third_eco.rst
+   * - eco-3
+     - pdu_group
+     - eco-3a with a delay cell for each endpoint the repair leaves (6 threads, 2,832 s of routing), then finish
+     - +20.36 (extracted)
+     - 0
+     - +5.17
+     - --
+     - 0
+     - 24,132 cells, 3,414 um2, 53.58%, SLVT 16.0%
+     - pdu_group/third_eco.rst
+   * - signoff-3
+     - pdu_group
+     - whole sign-off of eco-3
+     - +20.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 25 checks pass; ir open (0.669%), slack failed only on its stale pending row
+     - pdu_group/third_eco.rst
+   * - drt-3
+     - dupion_pdu
+     - route stage again on grt-2's inputs, 10 passes at 8 threads (7,167 s), saved, filled
+     - --
+     - --
+     - --
+     - 140
+     - 5 markers (M3; one short on the clock root)
+     - 52,276 cells, 6,863 um2
+     - dupion_pdu/first_gds.rst
+   * - finish-1
+     - dupion_pdu
+     - finish of drt-3: database, netlist, SPEF, GDS with the partition's merged
+     - +46.62 (extracted)
+     - 0
+     - +1.50
+     - --
+     - 5
+     - register clock slew 54.6 at TT
+     - dupion_pdu/first_gds.rst
+   * - flat-1
+     - both
+     - flat timing of finish-1 and eco-3 in sta, func and shift
+     - +46.6
+     - 0
+     - +1.0 (func and shift)
+     - --
+     - --
+     - --
+     - dupion_pdu/first_gds.rst

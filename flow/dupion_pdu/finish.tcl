@@ -67,8 +67,23 @@ close $file
 if {![file exists $partition_gds]} {
   error "no partition GDS at $partition_gds"
 }
+# The partition's own via cells are renamed before the merge. Its
+# VIA_VIA45_1_2_58_58 has the name of one of the top's with other M4
+# shapes, and the merge joined the two, so that the partition in the top's
+# GDS differed from its own GDS and the sign-off's LVS stopped.
+set partition_copy $out_dir/pdu_group_cells.gds
+set rename [open $out_dir/pdu_group_cells.py w]
+puts $rename "import klayout.db as db
+layout = db.Layout()
+layout.read('$partition_gds')
+for cell in layout.each_cell():
+    if cell.name != '$partition_master' and '_ASAP7_75t_' not in cell.name and not cell.name.startswith('fake'):
+        cell.name = '${partition_master}_' + cell.name
+layout.write('$partition_copy')"
+close $rename
+exec klayout -zz -r $out_dir/pdu_group_cells.py >@stdout 2>@1
 set gds_files [lmap vt {L SL R} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
-lappend gds_files $partition_gds
+lappend gds_files $partition_copy
 set gds_log $out_dir/logs/6_gds.log
 file mkdir [file dirname $gds_log]
 set start [clock seconds]

@@ -1,0 +1,92 @@
+Top routed, filled and streamed to GDS
+======================================
+
+The top's route stage ran again with ``make route-dupion_pdu NUM_CORES=8
+PARTITION_VIEW_STAGE=5_route``, on the placement and clock tree of place-3
+and grt-2 (see Top placement spread) and with the partition views written
+from the second partition build's ``5_route.odb``. Only the route stage's
+script had changed: it now saves ``5_2_route.odb`` before fill and fills
+with the LVT, SLVT and RVT fillers. Times are in ps.
+
+Route stage (drt-3)
+-------------------
+
+Global routing and its repair repeated grt-2 exactly (138 overflows, then
+140 after repair, all at the top of the channel between P0 and P1), as did
+the router's first pass (22,473 markers). The ten passes took 7,167 s at 8
+threads and ended with 5 markers, the same count as drt-2. Fill then placed
+767,445 cells and the stage wrote its database::
+
+    router violations: 5
+    wrote .../5_2_route.odb
+    [INFO DPL-0001] Placed 767445 filler instances.
+    cells 52276, buffers 15663, SLVT 6798 (13.0%)
+    wrote .../5_route.odb
+
+The markers, all on M3::
+
+    Short           net12828 and VDD at (4.392, 187.633)
+    Metal Spacing   net12669 and VSS at (154.152, 123.089)
+    Metal Spacing   net12621 and VSS at (53.316, 142.037)
+    Metal Spacing   net12671 and VSS at (168.840, 123.137)
+    Metal Spacing   net12732 and VSS at (139.680, 175.469)
+
+``net12828`` is the core clock's net behind its first buffer at the west
+pins (``wire12828``), so the short is on the clock root. The stage lets
+markers through so that the layout can be finished and signed off, and the
+sign-off's routing, DRC and LVS checks judge them.
+
+Finish (finish-1)
+-----------------
+
+``make finish-dupion_pdu NUM_CORES=8 PARTITION_VIEW_STAGE=5_route`` took
+about 4 minutes once the partition's ECO-3 layout was finished, and wrote
+the database, DEF, netlist, SPEF and a GDS with the partition's own GDS
+merged. Its timing on the top's extracted parasitics, with the partitions
+as their timing views::
+
+    corner    setup_wns    setup_tns   hold_wns     hold_tns
+    slow          46.62         0.00       4.86         0.00
+    fast         301.82         0.00       1.50         0.00
+
+    corner     min_ps  mean_ps   max_ps spread_ps port_off_ps reg_slew_ps tree_slew_ps
+    slow        418.2    459.7    485.0     66.7       22.9       64.2      132.8
+    typical     308.3    342.5    368.7     60.4       26.2       54.6      127.5
+
+Register clock slew at the typical corner is 54.6, under the 60 limit, on
+extracted wires, where grt-2's global-route estimate had read 83.1 at the
+slow corner. The worst tree pin is ``clkbuf_partition_u_group1_repeater1/A``
+at 127.5. The partitions' clock pins are not balanced: at the typical
+corner ``u_group0/clk`` sits 3.8 early against the register mean, and
+``u_group1/clk`` 48.6, ``u_group2/clk`` 27.1 and ``u_group3/clk`` 40.2
+late.
+
+The top was routed against views of the partition before its ECO round.
+The ECO added 283 cells inside the partition and moved no pin, so the
+abstract is the same, but the timing views that the top's tree and the
+sign-off below read are those of ``5_route.odb``. The flat timing below
+reads the ECO-3 netlist and parasitics.
+
+Own checks on the final layouts
+-------------------------------
+
+==================  =========================================================
+Check               Result
+==================  =========================================================
+floorplan, top      fails on the logic utilization only (33.13% against 52%);
+                    its walk up the clock tree first stopped after 8 buffers
+                    and reported all 7,276 scan flops on no clock, because a
+                    register clock here passes 13; it now walks up to 64
+floorplan, group    pass, 53.58%
+scan shift, top     pass, 40 chains, 1,289 shift cycles (630 s of shift)
+scan shift, group   pass, 8 chains, 861 shift cycles
+flat timing         pass; func slow setup +46.6, func fast hold +1.0,
+                    shift slow hold +17.2, shift fast hold +1.0
+                    (``FLAT_SOURCE=final``, both levels extracted by openroad)
+SLVT share          pass; partition 16.04%, top 13.00%
+four-state reset    pass on both levels' synthesized netlists
+==================  =========================================================
+
+The flat run's worst setup path ends at the tagger's register file
+(``u_header/u_tagger/g_ram[0].u_ram/u_macro/wdata_in[13]``), whose timing
+view is typical only, so that figure is an estimate.

@@ -90,3 +90,32 @@ four-state reset    pass on both levels' synthesized netlists
 The flat run's worst setup path ends at the tagger's register file
 (``u_header/u_tagger/g_ram[0].u_ram/u_macro/wdata_in[13]``), whose timing
 view is typical only, so that figure is an estimate.
+
+GDS merge and the first sign-off attempt
+----------------------------------------
+
+A first whole sign-off of finish-1 (``signoff run signoff/dupion_pdu.toml
+-j 10 --record``) was stopped after 42 minutes, once its ``lvs`` check had
+failed::
+
+    FAIL  lvs          1 of 3 items passed, 765 s
+            fail gds/cells: 1 cells differ between the GDS and the database: pdu_group is not drawn as in its library
+
+Comparing the partition cell in the top's GDS with the partition's own GDS,
+layer by layer, left only M4, and cell by cell only
+``VIA_VIA45_1_2_58_58``: the top's DEF defines a via cell of the same name
+with other M4 shapes, and the merge joined the two definitions, so every
+such via in the partition gained the top's M4. The finishing stage now
+renames the partition's own via cells (prefix ``pdu_group_``) in a copy of
+its GDS before the merge. A scratch stream with that copy compared equal on
+every layer. The stopped run had also failed ``structure`` on the AXI4-Lite
+responses, which the interface fixes at OKAY, and on address bits 1:0,
+which it ignores; both are now listed under ``[[allow]]`` with that
+reason. Its other verdicts up to the stop equal those below.
+
+A trial repair of the five router markers (``odb::dbWire_destroy`` on the
+five nets of ``5_2_route.odb``, then ``detailed_route`` at 8 threads in a
+scratch folder) found 195 markers in its first pass and 118 in its second,
+43 minutes in, and was still running when this record was written: as in
+the partition, the router's own check of the read-back layout finds far
+more than the five.

@@ -10,36 +10,40 @@ metadata into that cluster's local SRAM. It takes one packet per cycle at
 spine logic and four placements of the hardened partition `pdu_group`,
 with 28 SRAMs in all.
 
-![Placed top level](runs/dupion_pdu_place.png)
+![Routed top level](runs/dupion_pdu_final.png)
 
-The placed top: four partitions around the spine, P3 raised over the fuse
-keep-out at the southeast corner. The routed partition is in
-`runs/pdu_group_final.png`.
+The routed top: four partitions (drawn as their abstracts) around the
+spine, P3 raised over the fuse keep-out at the southeast corner. The routed
+partition is in `runs/pdu_group_final.png`, and both placed levels in
+`runs/*_place.png`.
 
 ## Targets
 
-Partition figures are from its second build and sign-off (route-2 and
-signoff-2, scripts of commit 1448cc6), top figures from its third placement
-and second global route (place-3 and grt-2, scripts of commit 3ff3a94), all
-named in `runs/README.rst`. Top timing is on global-route parasitics. Every
-SRAM figure rests on the kit's typical-only SRAM models and is an estimate.
+Partition figures are from its ECO-3 layout and its whole sign-off
+(signoff-3, scripts of commit dcde50c), top figures from its first whole
+sign-off (signoff-1 of the top, on finish-1 with the GDS merge of commit
+048aa4e), all named in `runs/README.rst`. The top is timed with the
+partition's timing views, and flat timing (flat-1) reads both levels'
+final netlists and parasitics. Every SRAM figure rests on the kit's
+typical-only SRAM models and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +30.3 ps (sign-off, routed); top +29.2 ps (global route) | signoff-2, grt-2 |
-| Hold | 0 ps, every corner | partition -4.4 ps at FF on one scan endpoint (open); top +5.0 ps (global route) | signoff-2, grt-2 |
+| Core clock, setup | 850 MHz at SS | partition +20.2 ps; top TOP_SETUP; flat +46.6 ps | signoff-3, top signoff-1, flat-1 |
+| Hold | 0 ps, every corner | partition +5.2 ps; top TOP_HOLD; flat +1.0 ps | signoff-3, top signoff-1, flat-1 |
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |
-| Utilization, partition | 52% | 53.5% routed | signoff-2 |
-| Utilization, top logic | 52% | 31.0% (open) | place-2 |
-| Channels between partitions | at most 12 um | 11.97 um | place-2 |
-| SLVT share | at most 32% per level | 16.6% partition, 13.1% top (first build; not measured again) | signoff-1, cts-1 |
-| Static IR drop | 0.6% partition, 1.4% top | partition 0.669% (open); top not run | signoff-2 |
-| Clock slew at register pins, typical | 60 ps | partition 30.4 ps; top 83.1 ps at SS on global-route parasitics (open) | signoff-2, grt-2 |
-| Cells | about 105,000 placed | 4 x 23,845 + 52,014 (top at its first tree) = 147,394 | signoff-2, cts-1 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | signoff-2, CI |
-| Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 29 and 20 | CI |
+| Utilization, partition | 52% | 53.6% routed | signoff-3 |
+| Utilization, top logic | 52% | 33.1% routed (open) | floorplan check on finish-1 |
+| Channels between partitions | at most 12 um | 11.97 um | floorplan check on finish-1 |
+| SLVT share | at most 32% per level | 16.0% partition, 13.0% top | SLVT script on eco-3 and finish-1 |
+| Static IR drop | 0.6% partition, 1.4% top | partition 0.669% (open); top VDD 2.55%, VSS 2.01% (open) | signoff-3, top signoff-1 |
+| Clock slew at register pins, typical | 60 ps | partition 31.2 ps; top TOP_SLEW | signoff-3, top signoff-1 |
+| Signal slew | Liberty and SDC limits | partition 0 pins over; top 101 pins over at SS, worst 391.5 ps against 320 (open) | signoff-3, top signoff-1 |
+| Cells | about 105,000 placed | 4 x 24,132 + 52,276 = 148,804 | eco-3, drt-3 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | signoff-3, CI |
+| Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 30 and 20 | CI |
 
 ## Status
 
@@ -50,30 +54,40 @@ Closed:
 - RTL of every unit at full size, frozen with the outlines of both levels
   (specification, section RTL freeze); testbench from the specification, 12
   runs, all passing; mutants and coverage at both levels in CI.
-- Constraints by mode; synthesis, floorplan and placement of both levels on
-  designed floorplans; the partition routed with 0 router violations, a GDS
-  and a whole sign-off run (23 checks pass, `runs/signoff.csv` recorded).
-- Own checks: floorplan and scan rules, four-state reset simulation, scan
-  shift through all 48 chains (placed netlists), flat timing, SLVT share, bump
-  sources. In this build only the four-state check was run again, on the
-  synthesized netlists of both levels (pass).
+- Constraints by mode; synthesis, floorplan, placement, clock tree and
+  routing of both levels on designed floorplans, each with a GDS. The
+  partition's ECO round routes every net again from its guides and
+  met setup and hold on extraction (eco-3).
+- Whole sign-off runs at both levels, `runs/signoff.csv` recorded from them.
+  Partition: every check passes but `ir` (signoff-3). Top: see below.
+- Own checks on the final layouts: floorplan and scan rules (both levels;
+  the top fails only its logic utilization), scan shift through all 40
+  chains of the top and the 8 of the partition, flat timing in `func` and
+  `shift` at both corners (pass), SLVT share (pass), four-state reset
+  simulation on the synthesized netlists (pass).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition: IR drop 0.669% against 0.6%; one hold miss of 4.4 ps at FF,
-  because the ECO round's router stopped with 62 markers and the signed-off
-  layout was finished without that round.
-- Top: detailed route ended its 10 passes with 5 markers (M3 against the
-  supply), but the stage then stopped in fill, which named no SLVT or RVT
-  fillers, and saved nothing, so the top has no GDS and no whole sign-off
-  run yet (fill and an earlier save are fixed in the scripts, not yet run); clock slew over 60 ps;
-  logic utilization 31% against 52%, because the region is set by the west
-  pins and the partitions.
-- `make signoff` has not been run end to end. Its stage times so far, at 8
+- Partition: IR drop 0.669% against 0.6%.
+- Top: IR drop (VDD 2.55%, VSS 2.01% against 1.4%); 101 signal pins over
+  the slew limit at SS in the header pipeline, which the top has no ECO
+  round to repair; 5 router markers left by detailed routing, one a short
+  between the core clock's root net and VDD on M3, which the sign-off's
+  routing, DRC and LVS checks judge (TOP_DECKS); logic utilization 33.1%
+  against 52%, because the region is set by the west pins and the
+  partitions.
+- The partitions' clock pins arrive up to 48.6 ps late against the top's
+  register mean at the typical corner (finish-1); timing passes with it.
+- The top was routed against views of the partition's route-2 database,
+  before its ECO round. The abstract is the same; the timing views differ
+  by the ECO's 283 added cells, which flat timing reads.
+- `make signoff` has not been run end to end. Its stage times, at 8
   threads on a shared machine: partition synthesis to clock tree 11
-  minutes, route stage 89 minutes, ECO round 40 to 90 minutes; top
-  floorplan and placement 12 minutes, clock tree 23 minutes, global route
-  with its repair 23 minutes, detailed route 133 minutes (10 passes).
+  minutes, route stage 89 minutes, ECO round about 50 minutes at 6
+  threads, finish 3 minutes; top floorplan and placement 12 minutes,
+  clock tree 23 minutes, global route with its repair 23 minutes, detailed
+  route 119 minutes (10 passes), finish 5 minutes; partition sign-off 19
+  minutes at 6 cores, top sign-off TOP_TIME at 12.
 
 Not signed off: no level has a SIGNOFF PASS yet.
 
@@ -91,8 +105,8 @@ the four-state reset check, `signoff run --only lock,design,bench,mutants,covera
 at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
 prints one line per step and ends with `ci: N passed, N failed`. In a
-clean clone of commit db17399 with an empty HOME it passed 9 of 9 in about
-16 minutes, on a machine busy with two flow runs.
+clean clone of commit 048aa4e with an empty HOME it passed 9 of 9 in 14
+minutes, on a machine busy with the top's sign-off run.
 
 Other targets:
 

@@ -269,3 +269,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - --
      - dupion_pdu/first_gds.rst
+   * - signoff-1
+     - dupion_pdu
+     - whole sign-off of finish-1 with the partition's via cells renamed in the merge (12 cores, 62 minutes)
+     - +46.6
+     - 0
+     - +0.6
+     - --
+     - 5 (routing); DRC pass
+     - 24 checks pass; routing, lvs (1 short), electrical (101 slew pins), ir (2.55%), levels fail
+     - dupion_pdu/first_gds.rst

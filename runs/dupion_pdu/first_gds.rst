@@ -119,3 +119,38 @@ scratch folder) found 195 markers in its first pass and 118 in its second,
 43 minutes in, and was still running when this record was written: as in
 the partition, the router's own check of the read-back layout finds far
 more than the five.
+
+Whole sign-off (top signoff-1)
+------------------------------
+
+``make finish-dupion_pdu NUM_CORES=8 PARTITION_VIEW_STAGE=5_route`` with
+the renamed merge, then ``signoff run signoff/dupion_pdu.toml -j 12
+--record`` (62 minutes, most of it in drc). The partition is timed by its views, not flat::
+
+    SIGNOFF FAIL dupion_pdu (not signed off): 24 passed; failed: routing,
+    ir, lvs, electrical, levels
+
+==========  ==================================================================
+Check       Result
+==========  ==================================================================
+slack       setup +46.6 at SS, hold +0.6 at FF (func and shift); paths into
+            the tagger's register files are estimates (typical-only views)
+clocks      16 of 16 pass, register clock slew 54.6 at TT
+structure   pass once the interface's constant responses and ignored address
+            bits were listed
+lvs         1 short, VDD to ``net12828`` (the core clock root) on M3, the
+            router's marker at (4.39, 187.63)
+electrical  101 pins over the slew limit at SS, worst ``u_header/_3132_/Y``
+            391.5 ps against 320
+ir          VDD 2.55% at ``u_header/u_tagger/g_ram[1]``, VSS 2.01% at
+            ``u_group1``, against 1.4%
+routing     the 5 router markers: 4 M3 spacings to VSS and the short above
+drc         pass (258 rules; the GDS holds every wire, via and cell of the
+            database)
+levels      the partition's last verdict is FAIL (signoff-3, whose slack
+            check failed only on a pending row that no longer applied)
+==========  ==================================================================
+
+Passed, among others: bench, gatesim (24 of 24), coverage, mutants, equiv,
+crossings, placement, grid, parasitics, power, rtl, macros, exceptions,
+constrained, sdc.

@@ -29,8 +29,8 @@ typical-only SRAM models and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +20.2 ps; top TOP_SETUP; flat +46.6 ps | signoff-3, top signoff-1, flat-1 |
-| Hold | 0 ps, every corner | partition +5.2 ps; top TOP_HOLD; flat +1.0 ps | signoff-3, top signoff-1, flat-1 |
+| Core clock, setup | 850 MHz at SS | partition +20.2 ps; top +46.6 ps; flat +46.6 ps | signoff-3, top signoff-1, flat-1 |
+| Hold | 0 ps, every corner | partition +5.2 ps; top +0.6 ps at FF; flat +1.0 ps | signoff-3, top signoff-1, flat-1 |
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |
@@ -39,7 +39,7 @@ typical-only SRAM models and is an estimate.
 | Channels between partitions | at most 12 um | 11.97 um | floorplan check on finish-1 |
 | SLVT share | at most 32% per level | 16.0% partition, 13.0% top | SLVT script on eco-3 and finish-1 |
 | Static IR drop | 0.6% partition, 1.4% top | partition 0.669% (open); top VDD 2.55%, VSS 2.01% (open) | signoff-3, top signoff-1 |
-| Clock slew at register pins, typical | 60 ps | partition 31.2 ps; top TOP_SLEW | signoff-3, top signoff-1 |
+| Clock slew at register pins, typical | 60 ps | partition 31.2 ps; top 54.6 ps | signoff-3, top signoff-1 |
 | Signal slew | Liberty and SDC limits | partition 0 pins over; top 101 pins over at SS, worst 391.5 ps against 320 (open) | signoff-3, top signoff-1 |
 | Cells | about 105,000 placed | 4 x 24,132 + 52,276 = 148,804 | eco-3, drt-3 |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | signoff-3, CI |
@@ -59,7 +59,9 @@ Closed:
   partition's ECO round routes every net again from its guides and
   met setup and hold on extraction (eco-3).
 - Whole sign-off runs at both levels, `runs/signoff.csv` recorded from them.
-  Partition: every check passes but `ir` (signoff-3). Top: see below.
+  Partition (signoff-3): 25 checks pass; `ir` is its one miss. Top
+  (signoff-1): 24 checks pass, among them slack, clocks, DRC and gatesim;
+  routing, LVS, electrical, IR and levels fail, each listed below.
 - Own checks on the final layouts: floorplan and scan rules (both levels;
   the top fails only its logic utilization), scan shift through all 40
   chains of the top and the 8 of the partition, flat timing in `func` and
@@ -73,9 +75,11 @@ Open, each listed in `signoff/pending` with its figure:
   the slew limit at SS in the header pipeline, which the top has no ECO
   round to repair; 5 router markers left by detailed routing, one a short
   between the core clock's root net and VDD on M3, which the sign-off's
-  routing, DRC and LVS checks judge (TOP_DECKS); logic utilization 33.1%
+  routing and LVS checks fail on (DRC passes); logic utilization 33.1%
   against 52%, because the region is set by the west pins and the
   partitions.
+- The top's levels check reads the partition's last verdict, FAIL, whose
+  slack check failed only on a pending row that no longer applied.
 - The partitions' clock pins arrive up to 48.6 ps late against the top's
   register mean at the typical corner (finish-1); timing passes with it.
 - The top was routed against views of the partition's route-2 database,
@@ -87,7 +91,7 @@ Open, each listed in `signoff/pending` with its figure:
   threads, finish 3 minutes; top floorplan and placement 12 minutes,
   clock tree 23 minutes, global route with its repair 23 minutes, detailed
   route 119 minutes (10 passes), finish 5 minutes; partition sign-off 19
-  minutes at 6 cores, top sign-off TOP_TIME at 12.
+  minutes at 6 cores, top sign-off 62 minutes at 12.
 
 Not signed off: no level has a SIGNOFF PASS yet.
 

@@ -32,8 +32,8 @@ the rules, not deck errors.
 
 The stage now removes every signal and clock wire after its edits and lets
 the router route the whole partition from the stored global routes, as the
-route stage did (the closing notes of the sign-off tool report the same
-cure on another block).
+route stage did. The sign-off tool's notes on closing name the same cure
+for an ECO router stop on another block.
 
 Runs
 ----

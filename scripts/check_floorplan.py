@@ -1,6 +1,7 @@
 # Floorplan and scan rules of a placed level. Run: openroad -python -exit scripts/check_floorplan.py --db DB --level LEVEL
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -169,6 +170,65 @@ def partition_pins(layout, settings, level):
     print(f"  {cluster} cluster pins, {hub} hub pins")
     if cluster == 0 or hub == 0:
         yield "no cluster or hub ports found"
+
+
+def x_tracks(layout, layer):
+    grid = layout.block.findTrackGrid(layer)
+    if grid is None or grid.getNumGridPatternsX() == 0:
+        raise RuntimeError(f"no {layer.getName()} track grid")
+    return [grid.getGridPatternX(index) for index in range(grid.getNumGridPatternsX())]
+
+
+def on_track(x, patterns):
+    return any(x >= origin and (x - origin) % pitch == 0 and (x - origin) // pitch < count
+               for origin, count, pitch in patterns)
+
+
+def partition_pin_tracks(layout, settings, level):
+    """Every M3 and M5 pin on a track of its layer in each orientation that
+    the top uses, at some origin of the partition. The top has the same
+    tracks as the partition."""
+    pins = []
+    pitches = []
+    for bterm in layout.block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for box in layout.pin_boxes(bterm):
+            layer = box.getTechLayer()
+            if layer.getName() not in ("M3", "M5"):
+                continue
+            patterns = x_tracks(layout, layer)
+            if len(patterns) != 1:
+                yield f"{layer.getName()} has {len(patterns)} track patterns, not one"
+                return
+            pins.append((bterm.getName(), (box.xMin() + box.xMax()) // 2, patterns))
+            pitches.append(patterns[0][2])
+    if not pins:
+        yield "no M3 or M5 pins found"
+        return
+    period = 1
+    for pitch in pitches:
+        period = period * pitch // math.gcd(period, pitch)
+    x0 = layout.die.xMin()
+    width = layout.die.xMax() - x0
+    for orient in ("R0", "MX", "R180", "MY"):
+        mirrored = orient in ("R180", "MY")
+        best = None
+        for origin in range(period, 2 * period):
+            misses = []
+            for name, x, patterns in pins:
+                placed = origin + (width - (x - x0) if mirrored else x - x0)
+                _, _, pitch = patterns[0]
+                track_origin = patterns[0][0]
+                if (placed - track_origin) % pitch:
+                    misses.append(name)
+            if best is None or len(misses) < len(best):
+                best = misses
+            if not misses:
+                break
+        print(f"  {orient}: {len(pins) - len(best)} of {len(pins)} pins on track at the best origin")
+        if best:
+            yield f"{orient}: {len(best)} pins off track at every origin, e.g. {best[:3]}"
 
 
 def routing_layers(layout, settings, level):
@@ -369,6 +429,31 @@ def top_macros(layout, settings, level):
     quadrants = sorted(quadrant(layout, inst.getBBox()) for inst in partitions(layout))
     if quadrants != sorted(QUADRANT_ORIENT):
         yield f"partitions do not fill the four quadrants: {quadrants}"
+
+
+def top_partition_pin_tracks(layout, settings, level):
+    for inst in partitions(layout):
+        misses = 0
+        total = 0
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                for box in mpin.getGeometry():
+                    layer = box.getTechLayer()
+                    if layer is None or layer.getName() not in ("M3", "M5"):
+                        continue
+                    total += 1
+                    placed = iterm.getBBox()
+                    x = (placed.xMin() + placed.xMax()) // 2
+                    if not on_track(x, x_tracks(layout, layer)[:1]):
+                        misses += 1
+        print(f"  {inst.getName()} {inst.getOrient()}: {total - misses} of {total} M3/M5 pins on the top's first track pattern")
+        if total == 0:
+            yield f"{inst.getName()} has no M3 or M5 pins"
+        if misses:
+            yield f"{inst.getName()} ({inst.getOrient()}): {misses} pins off the top's tracks"
 
 
 def top_channels(layout, settings, level):
@@ -648,8 +733,8 @@ def top_scan_chains(layout, settings, level):
 
 
 LEVEL_RULES = {
-    "pdu_group": [utilization, macros, partition_pins, routing_layers, scan_chains],
-    "dupion_pdu": [top_keepout, top_macros, top_channels, top_pin_sides, top_routing_layers,
+    "pdu_group": [utilization, macros, partition_pins, partition_pin_tracks, routing_layers, scan_chains],
+    "dupion_pdu": [top_keepout, top_macros, top_partition_pin_tracks, top_channels, top_pin_sides, top_routing_layers,
                    top_utilization, top_scan_chains],
 }
 SETTINGS = {

@@ -60,9 +60,23 @@ proc set_kit_rc {} {
   source $platform_dir/setRC.tcl
 }
 
+# The kit's tracks, with M5 moved from x 0.012 to 0.015 um. A partition that
+# the top places both mirrored in x and unmirrored keeps its M3 and M5 pins on
+# the top's tracks in either only if the two layers' offsets are equal modulo
+# 6 nm (half the greatest common divisor of the 36 and 48 nm pitches). The
+# kit's 9 and 12 nm are not, so M5 moves by 3 nm at both levels.
+set m5_x_offset 0.015
+
 proc make_kit_tracks {} {
-  global platform_dir
-  source $platform_dir/openRoad/make_tracks.tcl
+  global platform_dir m5_x_offset
+  set file [open $platform_dir/openRoad/make_tracks.tcl]
+  set tracks [read $file]
+  close $file
+  set kit_m5 "make_tracks M5 -x_offset 0.012 "
+  if {[string first $kit_m5 $tracks] < 0} {
+    error "kit track file has no line starting '$kit_m5'"
+  }
+  uplevel #0 [string map [list $kit_m5 "make_tracks M5 -x_offset $m5_x_offset "] $tracks]
 }
 
 proc write_stage {path} {

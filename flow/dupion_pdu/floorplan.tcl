@@ -163,20 +163,35 @@ set places [dict create \
   SW [list $side_margin $band] \
   SE [list $east_x $escape]]
 
-# Partition pins alternate M3 (0.036 um pitch, offset 0.009) and M5 (0.048,
-# 0.012). An unmirrored copy at a multiple of 0.144 um keeps both on the
-# top's tracks. A copy mirrored in x can't: the two conditions differ by
-# 6 nm, so it is aligned for M3 and its M5 pins stand 6 nm off track. It
-# moves west to align, so the channel stays within 12 um.
+# Partition pins sit on the partition's own M3 and M5 tracks, which are the
+# top's. An unmirrored copy keeps them on track where its origin is a multiple
+# of both pitches. A copy mirrored in x needs origin + width = 2 x offset
+# modulo each pitch, which the M5 offset chosen for the kit's tracks allows.
+# Mirrored copies move west to align, so the channel stays within 12 um.
 proc partition_x {x width orient} {
+  global block tech
   set x [dbu $x]
-  if {$orient in {R0 MX}} {
-    return [expr {(($x + 143) / 144) * 144}]
+  set grids {}
+  foreach layer {M3 M5} {
+    lappend grids [lrange [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] 0 2]
   }
-  while {($x + $width) % 36 != 18} {
-    incr x -1
+  for {set shift 0} {$shift < 10000} {incr shift} {
+    set aligned 1
+    foreach grid $grids {
+      lassign $grid origin count pitch
+      if {$orient in {R0 MX}} {
+        set candidate [expr {$x + $shift}]
+        set aligned [expr {$aligned && $candidate % $pitch == 0}]
+      } else {
+        set candidate [expr {$x - $shift}]
+        set aligned [expr {$aligned && ($candidate + $width - 2 * $origin) % $pitch == 0}]
+      }
+    }
+    if {$aligned} {
+      return $candidate
+    }
   }
-  return $x
+  error "no origin near [um $x] um puts a $orient partition's pins on track"
 }
 
 proc off_track_pins {inst} {
@@ -206,11 +221,8 @@ foreach inst $partitions {
   $inst setLocation [partition_x $x [$partition getWidth] $orient] [dbu $y]
   $inst setPlacementStatus FIRM
   set misses [off_track_pins $inst]
-  if {$orient in {R0 MX} && [dict get $misses M3] + [dict get $misses M5] > 0} {
+  if {[dict get $misses M3] + [dict get $misses M5] > 0} {
     error "$name: pins off track ($misses)"
-  }
-  if {[dict get $misses M3] > 0} {
-    error "$name: M3 pins off track ($misses)"
   }
   puts $report "$name $quadrant off-track pins: $misses"
 }

@@ -116,29 +116,6 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "grt"} {
 }
 }
 
-# off-track partition pins
-# P1 (R180) and P3 (MY) are mirrored in x and aligned for their M3 pins, so
-# every M5 pin of theirs stands 6 nm off the top's M5 tracks. The router
-# found no access point for their clk pins (DRT-0073) and warned of 1,001
-# pins whose centre no track crosses (DRT-0419). A second M5 pattern, on the
-# pins' own pitch, is laid over the two partitions' width for the router.
-set block [ord::get_db_block]
-set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-foreach name {u_group1 u_group3} {
-  set inst [$block findInst $name]
-  if {[$inst getOrient] ni {MY R180}} {
-    error "$name is [$inst getOrient], not mirrored in x"
-  }
-}
-set inst [$block findInst u_group1]
-set box [$inst getBBox]
-set pin_box [[$inst findITerm clk] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
-set first [expr {[$box xMin] + (($pin_x - [$box xMin]) % $m5_pitch)}]
-$m5_grid addGridPatternX $first [expr {([$box xMax] - $first) / $m5_pitch + 1}] $m5_pitch
-puts [format "M5 tracks for the mirrored partitions from x %.3f um" [expr {double($first) / [$block getDbUnitsPerMicron]}]]
-
 # detailed route
 set start [clock seconds]
 detailed_route -output_drc $report.drc.rpt -verbose 1 -droute_end_iter $route_passes

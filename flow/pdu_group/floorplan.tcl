@@ -246,8 +246,53 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set strap_pitch 5.4
+set strap_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Rows beside a macro end at its halo, and the core strap there can fall in
+# the halo, short of the rails. Such a row end was then fed from the next
+# strap inside, up to a pitch away, through its M1/M2 rails alone, and that
+# gave the partition's worst IR drop (the SRAM clock buffers at the east end
+# of the metadata register file). Each row end beside a halo gets a strap
+# pair of its own just inside it.
+set strap_pair 0.312
+set pair_clearance 0.2
+set rail_end_margin 0.1
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $core_x0} {
+    lappend row_ends [list [expr {([$box xMin] - $core_x0) / double($dbu)}] 1]
+  }
+  if {[$box xMax] < $core_x1} {
+    lappend row_ends [list [expr {([$box xMax] - $core_x0) / double($dbu)}] -1]
+  }
+}
+set end_straps {}
+foreach row_end [lsort -unique $row_ends] {
+  lassign $row_end edge inward
+  set centre [expr {$edge + $inward * ($rail_end_margin + $strap_pair / 2)}]
+
+  # A core pair that overlaps the wanted place and lies inside the row already
+  # feeds it; one that lies beyond the end pushes the new pair inward.
+  set grid_centre [expr {$strap_offset + 0.096 + round(($centre - $strap_offset - 0.096) / $strap_pitch) * $strap_pitch}]
+  if {abs($grid_centre - $centre) < $strap_pair + $pair_clearance} {
+    if {($grid_centre - $centre) * $inward >= 0} {
+      continue
+    }
+    set centre [expr {$grid_centre + $inward * ($strap_pair + $pair_clearance)}]
+  }
+  set centre [format %.3f $centre]
+  if {[lsearch -exact $end_straps $centre] >= 0} {
+    continue
+  }
+  lappend end_straps $centre
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [format %.3f [expr {$centre - 0.096}]] -number_of_straps 1
+}
+puts "rail-end strap pairs at [llength $end_straps] x offsets: $end_straps"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -14,6 +14,7 @@ include flow/flow.mk
 -include tests/xcheck/xcheck.mk
 -include flow/pdu_group/backend.mk
 -include flow/dupion_pdu/backend.mk
+-include flow/eco.mk
 -include tests/scan/scan.mk
 -include tests/flat/flat.mk
 -include tests/targets/targets.mk

@@ -30,7 +30,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp $(TOP_DIR)/4_cts.odb
 
 # The GDS merges the partition's own, which its finishing stage writes with
 # its 6_final.odb.
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.stamp $(TOP_DIR)/5_route.odb $(BUILD_DIR)/pdu_group/6_final.odb
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.stamp $(TOP_DIR)/5_3_eco.odb $(BUILD_DIR)/pdu_group/6_final.odb
 	mkdir -p $(TOP_DIR)/logs
 	rm -f $(TOP_DIR)/6_final.gds
 	$(call top_openroad,finish.tcl,6_final)

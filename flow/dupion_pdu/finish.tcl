@@ -32,7 +32,7 @@ foreach corner {slow fast typical} {
     read_liberty -corner $corner $file
   }
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_3_eco.odb
 global_connect
 
 # database, DEF and netlist

@@ -163,7 +163,9 @@ dict for {net_name loads} $far_loads {
   }
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap load $loads {lindex $load 0}] -location $location
+  # insert_buffer crashes without a buffer and net name (signal 11).
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap load $loads {lindex $load 0}] -location $location \
+    -buffer_name far_slew_$far_buffers -net_name far_slew_net_$far_buffers
   incr far_buffers
 }
 puts "far-end slew: $far_buffers buffers inserted halfway on [dict size $far_loads] nets"

@@ -76,22 +76,32 @@ if {[check_timing_at_route $timing -50.0 -50.0]} {
 # layout read up to 56% more slew than this estimate on nets that detour
 # around the header SRAMs. Hold is repaired again behind it, because one trial read a fast
 # hold miss of 9.8 ps after the buffering.
-global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 20
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10 -setup_margin 10
-set_dont_use {HB*xp67_ASAP7_75t_L}
-detailed_placement
-check_placement
-global_route -end_incremental -verbose
-estimate_parasitics -global_routing
-set timing [report_timing_summary "global route, design rules" $report.grt_rules.rpt]
-check_timing_at_route $timing -10.0 -5.0
-set rules [list slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count] \
-  fanout [sta::max_fanout_violation_count]]
-puts "global route: design rule violations $rules"
+# The rebuilt partition (row-end straps, M5 tracks moved) left one pin over
+# the limit after a single round, the input of a buffer that the round had
+# placed at the end of a detour, so the repair is repeated on the new
+# routes, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 20
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 10 -setup_margin 10
+  set_dont_use {HB*xp67_ASAP7_75t_L}
+  detailed_placement
+  check_placement
+  global_route -end_incremental -verbose
+  estimate_parasitics -global_routing
+  set timing [report_timing_summary "global route, design rules, round $round" $report.grt_rules.rpt]
+  check_timing_at_route $timing -10.0 -5.0
+  set rules [list slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "global route, round $round: design rule violations $rules"
+  if {[tcl::mathop::+ {*}[dict values $rules]] == 0} {
+    break
+  }
+}
 if {[tcl::mathop::+ {*}[dict values $rules]] > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.grt_rules.rpt
   error "global route: design rule violations remain ($rules), see $report.grt_rules.rpt"
 }
 

@@ -67,6 +67,18 @@ Every pin is found by querying the ports. Pins alternate between M3 and M5,
 each on the nearest track of its layer, so that neighbours on one layer are at
 least two tracks apart.
 
+The top places this partition both unmirrored (R0, MX) and mirrored in x
+(R180, MY), and every M3 and M5 pin must land on the top's tracks in all
+four. An unmirrored copy needs an origin that is a multiple of both pitches
+(0.036 and 0.048 um, so of 0.144 um). A copy mirrored in x needs origin plus
+width equal to twice the track offset modulo each pitch. The two conditions
+can hold together only if the M3 and M5 offsets are equal modulo 6 nm, half
+the greatest common divisor of the pitches. The kit's offsets are 9 and
+12 nm, so both levels lay M5 at an x offset of 15 nm instead of 12 nm
+(``make_kit_tracks`` in ``flow/common/libraries.tcl``). With that, a mirrored
+copy is on track where origin plus width is 0.126 um modulo 0.144 um, and the
+top needs no track pattern of its own for the partitions.
+
 ==========  =====================================  ==========================================
 Edge        Pins                                   Placement
 ==========  =====================================  ==========================================
@@ -145,6 +157,17 @@ M6          0.288         5.4        0.513      core straps, supply pins for the
 M5 (macro)  0.12          2.7        1.0        straps over each macro, onto its M4 bars
 ==========  ============  =========  =========  ==========================================
 
+Rows beside a macro end at its 2 um halo, and the core strap nearest that end
+can fall inside the halo, short of the rails. Such a row end was fed through
+its M1 and M2 rails alone from the next strap inside, up to 4.9 um away, and
+it gave the partition's worst IR drop: 4.68 mV (0.669%) on VSS at the SRAM
+clock buffers just east of the first metadata register file, of which about
+3.7 mV built up along those 4.9 um of rail (sign-off's ``ir`` check on the
+second build's layout). Each row end beside a halo therefore gets a strap
+pair of its own, 0.1 um inside the row, unless a core strap already lies
+inside the row there; the script finds the ends from the rows and lays eight
+pairs.
+
 The core grid connects M1 to M2, M2 to M5 and M5 to M6. Each macro gets a
 grid of its own whose M5 straps cross the macro's M4 supply bars and reach the
 core's M6 straps, so the SRAMs need no M4 of ours. The macro grid's halo is
@@ -174,7 +197,8 @@ Checks
 placement and manufacturing grids and clear of the others, every cluster pin
 is on the south edge on M3 or M5 and outside the pin-free 50 um, every
 ``hb_``, ``rel_``, ``done_`` and ``reclaim`` pin is on the east half of the
-north edge, the routing layers of the settings, every pin and the power grid
+north edge, an M3 or M5 pin would be off its layer's tracks in any of R0, MX,
+R180 and MY at every origin, the routing layers of the settings, every pin and the power grid
 stop at M6, and the eight chains run from ``scan_in[k]`` to ``scan_out[k]``
 with lengths within one flop and every scan flop on a chain.
 
@@ -219,8 +243,8 @@ Dimension                                       Value
 ==============================================  =====================================
 Band between P0, P1, P2 and their die edge      6 um, on the row grid 6.21 um
 P3's height above the south edge                40 um keep-out + 6 um band = 46.17 um
-Channel between the two partitions of a row     at most 12 um (11.97 um)
-West and east margin of the partitions          2 um (2.016 and 2.052 um)
+Channel between the two partitions of a row     at most 12 um (11.93 um)
+West and east margin of the partitions          2 um (2.016 and 2.088 um)
 Die height                                      2 x 6.21 + 2 x 111.24 + 75.87 = 310.77 um
 Die width                                       2 x 176.688 + 12 + 2 x 2 = 369.414 um
 Core margin on every side                       1.08 um
@@ -243,9 +267,9 @@ pins on the die edge and turns the hub end towards the centre.
 Instance     Place     Orient  Origin (um)           Cluster pins
 ===========  ========  ======  ====================  =============================================
 u_group0     P0, NW    MX      2.016, 193.320        north edge, clusters 0 to 7
-u_group1     P1, NE    R180    190.674, 193.320      north edge, clusters 8 to 15
+u_group1     P1, NE    R180    190.638, 193.320      north edge, clusters 8 to 15
 u_group2     P2, SW    R0      2.016, 6.210          south edge, clusters 16 to 23
-u_group3     P3, SE    MY      190.674, 46.170       south edge, clusters 24 to 31
+u_group3     P3, SE    MY      190.638, 46.170       south edge, clusters 24 to 31
 ===========  ========  ======  ====================  =============================================
 
 P3's pin-free 50 um lies at its east end, over the fuse keep-out, and its last
@@ -253,13 +277,11 @@ cluster pin is 2 um west of the keep-out, so its cluster wires drop straight
 down to the south edge through the band under it.
 
 The partition's pins alternate M3 (0.036 um pitch, offset 0.009 um) and M5
-(0.048 um, offset 0.012 um). An unmirrored copy at a multiple of 0.144 um has
-both on the top's tracks. A copy mirrored in x cannot have both: for M3 its
-origin plus width must be 0.018 um modulo 0.036 um, for M5 0.024 um modulo
-0.048 um, and the two differ by 6 nm. P1 and P3 are therefore aligned for
-M3, and their 1,435 M5 pins each stand 6 nm off track. Moving every
-partition pin to one of the two layers, or to positions that are on track in
-both orientations, would remove this.
+(0.048 um, offset 0.015 um at both levels, see the partition's pins). P0 and
+P2 sit at a multiple of 0.144 um, and P1 and P3, mirrored in x, where their
+origin plus width is 0.126 um modulo 0.144 um; each mirrored copy moves west
+to the nearest such origin, so the channel stays within 12 um (11.93 um).
+The floorplan script stops if any partition pin is off the top's tracks.
 
 Sequence table
 ^^^^^^^^^^^^^^

@@ -237,7 +237,7 @@ P3                          raised to y = 46.2 um, clear of the 50 x 40 um fuse
                             between P1 and P3 to the register file
 Partition orientations      P0 MX, P1 R180, P2 R0, P3 MY, so every hub end faces
                             the centre and every cluster edge the die edge
-Channels                    11.97 um between the partitions of a row
+Channels                    11.93 um between the partitions of a row
 ==========================  ======================================================
 
 Inside the partition the four header SRAMs form a row across the middle, each

@@ -384,9 +384,58 @@ proc tap_points {} {
 
 # Each partition pin gets a BUFx12 at a tap of the register tree, a BUFx12
 # repeater every 60 um, and a BUFx8 just outside the partition beside the
-# pin. The tap is the latest one that
-# arrives early enough for the tap-to-pin delay, first guessed and then
-# measured.
+# pin. The tap is the latest one that arrives early enough for the
+# tap-to-pin delay, first guessed and then measured. When the measurement
+# moves the tap, the trunk is laid again from the new tap: finish-1 kept the
+# repeaters of the first guess, which left 132 um unbuffered from the clk
+# port to u_group1's first repeater (127.5 ps of slew there, and its pin
+# 50 ps later once routed than the tree's estimate said).
+# Tap buffers stand a few microns from their tap towards the pin, so that
+# they don't pile up around the tap's driver.
+set tap_offset 4.0
+
+# A point the given distance along the trunk, first along x and then along y
+proc trunk_point {tap_x tap_y end_x end_y along} {
+  set run_x [expr {abs($end_x - $tap_x)}]
+  if {$along <= $run_x} {
+    return [list [expr {$tap_x + ($end_x > $tap_x ? $along : -$along)}] $tap_y]
+  }
+  return [list $end_x [expr {$tap_y + ($end_y > $tap_y ? 1 : -1) * ($along - $run_x)}]]
+}
+
+proc lay_trunk {name tap iterm end_x end_y} {
+  global dbu repeater_step tap_offset
+  lassign $tap tap_net tap_arrival tap_x tap_y
+  set length [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
+  set trunk [clock_net clknet_partition_${name}_trunk]
+  set buffers {}
+  lassign [trunk_point $tap_x $tap_y $end_x $end_y [expr {min($tap_offset * $dbu, $length / 2.0)}]] x y
+  lappend buffers [clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_tap $tap_net $trunk $x $y]
+  set stages [expr {int(ceil($length / ($repeater_step * $dbu))) - 1}]
+  puts "$name: trunk of [expr {$length / $dbu}] um from [$tap_net getName], $stages repeaters"
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lassign [trunk_point $tap_x $tap_y $end_x $end_y [expr {$length * $stage / ($stages + 1)}]] x y
+    set next [clock_net clknet_partition_${name}_trunk$stage]
+    lappend buffers [clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_repeater$stage $trunk $next $x $y]
+    set trunk $next
+  }
+  set pin_net [clock_net clknet_partition_$name]
+  set pin_buffer [clock_buffer BUFx8_ASAP7_75t_L clkbuf_partition_${name}_pin $trunk $pin_net $end_x $end_y]
+  lappend buffers $pin_buffer
+  $iterm connect $pin_net
+  update_clock_timing
+  return $buffers
+}
+
+proc remove_trunk {buffers iterm} {
+  $iterm disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
 set taps [tap_points]
 set pin_buffers [dict create]
 puts [format "register tree: %d tap points, %.1f to %.1f ps" [llength $taps] [lindex $taps 0 1] [lindex $taps end 1]]
@@ -401,6 +450,8 @@ foreach iterm $partition_clock_pins {
     [list [expr {abs($pin_x - [$part_box xMax])}] $step 0] \
     [list [expr {abs($pin_x - [$part_box xMin])}] -$step 0]]
   lassign [lindex [lsort -real -index 0 $edges] 0] -> out_x out_y
+  set end_x [expr {$pin_x + $out_x}]
+  set end_y [expr {$pin_y + $out_y}]
   set target [expr {[mean_clock_arrival core_clk slow] - [dict get $partition_latency slow]}]
 
   set delay 60.0
@@ -410,56 +461,25 @@ foreach iterm $partition_clock_pins {
       set tap $candidate
     }
   }
-  lassign $tap tap_net tap_arrival tap_x tap_y
-  set end_x [expr {$pin_x + $out_x}]
-  set end_y [expr {$pin_y + $out_y}]
-  set trunk [clock_net clknet_partition_${name}_trunk]
-  set tap_buffer [clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_tap $tap_net $trunk $tap_x $tap_y]
-
-  # Repeaters along the trunk, first along x and then along y
-  set length [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
-  set stages [expr {int(ceil($length / ($repeater_step * $dbu))) - 1}]
-  puts "$name: trunk of [expr {$length / $dbu}] um, $stages repeaters"
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {$length * $stage / ($stages + 1)}]
-    set run_x [expr {abs($end_x - $tap_x)}]
-    if {$along <= $run_x} {
-      set x [expr {$tap_x + ($end_x > $tap_x ? $along : -$along)}]
-      set y $tap_y
-    } else {
-      set x $end_x
-      set y [expr {$tap_y + ($end_y > $tap_y ? 1 : -1) * ($along - $run_x)}]
-    }
-    set next [clock_net clknet_partition_${name}_trunk$stage]
-    clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_repeater$stage $trunk $next $x $y
-    set trunk $next
-  }
-  set pin_net [clock_net clknet_partition_$name]
-  set pin_buffer [clock_buffer BUFx8_ASAP7_75t_L clkbuf_partition_${name}_pin $trunk $pin_net $end_x $end_y]
-  $iterm connect $pin_net
-  update_clock_timing
-
+  set buffers [lay_trunk $name $tap $iterm $end_x $end_y]
   for {set round 0} {$round < 4} {incr round} {
-    set delay [expr {[pin_latency $iterm slow] - $tap_arrival}]
-    puts [format "%s: tap %s at %.1f ps, tap to pin %.1f ps, offset %.1f ps" $name [$tap_net getName] \
-      $tap_arrival $delay [partition_offset $iterm slow]]
+    set delay [expr {[pin_latency $iterm slow] - [lindex $tap 1]}]
+    puts [format "%s: tap %s at %.1f ps, tap to pin %.1f ps, offset %.1f ps" $name [[lindex $tap 0] getName] \
+      [lindex $tap 1] $delay [partition_offset $iterm slow]]
     set better [lindex $taps 0]
     foreach candidate $taps {
       if {[lindex $candidate 1] + $delay <= $target + $tolerance} {
         set better $candidate
       }
     }
-    if {[lindex $better 0] eq $tap_net} {
+    if {[lindex $better 0] eq [lindex $tap 0]} {
       break
     }
-    lassign $better tap_net tap_arrival tap_x tap_y
-    set input [$tap_buffer findITerm A]
-    $input disconnect
-    $input connect $tap_net
-    $tap_buffer setLocation $tap_x $tap_y
-    update_clock_timing
+    remove_trunk $buffers $iterm
+    set tap $better
+    set buffers [lay_trunk $name $tap $iterm $end_x $end_y]
   }
-  dict set pin_buffers $name $pin_buffer
+  dict set pin_buffers $name [lindex $buffers end]
 }
 
 # A partition far from the clk port can't be reached early enough from the
@@ -525,6 +545,55 @@ set pads [pad_until axi_gap [list pad_axi $axi_net]]
 puts [format "axi_clk: %d pad stages, mean %.1f ps against %.1f ps for core_clk" $pads \
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival core_clk slow]]
 
+# clock root clear of the via stacks
+# The rails reach the M7 straps through stacked vias, which take M3 to M6
+# over the whole strap width (M5 stacks likewise). The clk port's buffer and the root's first
+# loads sat under the first VDD stack beside the port, and the router left
+# the root net shorted to VDD on M3 there (drt-3). Every cell on the port's
+# net or on the net its buffer drives moves east of any strap it lies under.
+set stack_columns {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M3 M5 M7}} {
+        lappend stack_columns [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set stack_clearance [expr {round(0.3 * $dbu)}]
+set root_cells {}
+set port_net [[$block findBTerm clk] getNet]
+foreach iterm [$port_net getITerms] {
+  lappend root_cells [$iterm getInst]
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        lappend root_cells [$load getInst]
+      }
+    }
+  }
+}
+set moved 0
+foreach inst [lsort -unique $root_cells] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach column [lsort -integer -index 0 $stack_columns] {
+    lassign $column x0 x1
+    if {$x < $x1 + $stack_clearance && $x + $width > $x0 - $stack_clearance} {
+      set x [expr {$x1 + $stack_clearance}]
+    }
+  }
+  if {$x != [lindex [$inst getLocation] 0]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "clock root: $moved of [llength [lsort -unique $root_cells]] cells moved clear of the strap via stacks"
+
 detailed_placement
 update_clock_timing
 report_clock_tree $report.tree.rpt
@@ -543,18 +612,55 @@ report_stage_timing "before repair" $report.before.rpt
 # timing repair at both corners
 # Setup is repaired with scan_en held at 0, as in both sign-off modes, and
 # gets 20 ps of margin for the step to global route. Hold is repaired with
-# scan_en free, so that the shift paths are covered, and with 10 ps of
+# scan_en free, so that the shift paths are covered, and with 12 ps of
 # margin, because flat timing reads hold across a partition's edge 4 to 6 ps
-# worse than the partition's view does. The LVT delay cells, which the
-# platform's don't-use list bars, are freed for hold repair alone.
+# worse than the partition's view does and the kit update's 10% more wire
+# capacitance must not reopen it. The LVT delay cells, which the platform's
+# don't-use list bars, are freed for hold repair alone.
 set start [clock seconds]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 20
+
+# Hold delay stays off setup-critical nets. The repair put three HB4 cells
+# (305 ps) on e3_hash[4]'s output for its shift path to sweep_row[2]'s SI,
+# and that output also starts the tagger's write-back into the sequence
+# table, which then read -22 to -32 ps at global route; -setup_margin did
+# not keep it off, because this estimate reads the path 80 ps better than
+# global route does. Every net whose driver has under 350 ps of setup slack
+# here is untouchable during hold repair, and the scan inputs on those nets
+# first get a buffer of their own, where their hold delay can go.
+set critical_nets [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack < $hold_keepout_slack} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      dict set critical_nets [get_full_name $net] $net
+    }
+  }
+}
 unset_case_analysis [get_ports scan_en]
+set scan_branches 0
+dict for {name net} $critical_nets {
+  set scan_inputs {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend scan_inputs $pin
+    }
+  }
+  if {[llength $scan_inputs]} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $scan_inputs \
+      -buffer_name scan_branch_$scan_branches -net_name scan_branch_net_$scan_branches
+    incr scan_branches
+  }
+}
+set_dont_touch [dict values $critical_nets]
+puts "hold repair: [dict size $critical_nets] setup-critical nets kept, $scan_branches scan inputs split off them"
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12 -setup_margin 20
 set_dont_use {HB*xp67_ASAP7_75t_L}
+unset_dont_touch [dict values $critical_nets]
 puts "repair_timing: [expr {[clock seconds] - $start}] s"
 
 # detailed placement

@@ -150,6 +150,7 @@ dict for {name box} $bands {
   dict set regions $name [odb::dbGroup_create $region ${name}_band]
 }
 set fenced [dict create north 0 south 0 escape 0]
+set port_buffers [dict create north {} south {} escape {}]
 foreach bterm [$block getBTerms] {
   if {![regexp {^(cw|cr)_} [$bterm getName]]} {
     continue
@@ -173,8 +174,146 @@ foreach bterm [$block getBTerms] {
   set band [dict get $band_of $partition]
   [dict get $regions $band] addInst $buffer
   dict incr fenced $band
+  set port_box [$bterm getBBox]
+  dict lappend port_buffers $band [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] $buffer]
 }
 puts "fenced port buffers: $fenced"
+
+# Cluster port buffers straight across from their ports
+# Global placement spread each band's buffers evenly along it, up to 12 um
+# from their ports, and their wires then ran along the band. At P1's west
+# end, where the band meets the P0-P1 channel, that left 138 global-route
+# overflows (grt-2). Each buffer now sits at its port's x, in the free row
+# nearest the die edge, and is fixed, so its wires cross the band straight.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc rows_in {box edge} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set middle [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    if {$middle > $y0 && $middle < $y1 && [$row_box xMax] > $x0 && [$row_box xMin] < $x1} {
+      lappend found [list [$row_box yMin] $row]
+    }
+  }
+  set order [expr {$edge eq "north" ? "-decreasing" : "-increasing"}]
+  return [lmap pair [lsort -integer -index 0 $order $found] {lindex $pair 1}]
+}
+proc mark_sites {occupied row x0 x1} {
+  upvar $occupied sites
+  global site_width
+  set origin [lindex [$row getOrigin] 0]
+  for {set site [expr {($x0 - $origin) / $site_width}]} {$site * $site_width + $origin < $x1} {incr site} {
+    dict set sites [$row getName] $site 1
+  }
+}
+set max_shift 40
+dict for {band entries} $port_buffers {
+  set rows [rows_in [dict get $bands $band] [expr {$band eq "north" ? "north" : "south"}]]
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        mark_sites occupied $row [$box xMin] [$box xMax]
+      }
+    }
+  }
+  set worst_shift 0
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry port_x buffer
+    set width [[$buffer getMaster] getWidth]
+    set sites [expr {($width + $site_width - 1) / $site_width}]
+    set placed 0
+    for {set step 0} {$step <= 2 * $max_shift && !$placed} {incr step} {
+      set shift [expr {$step % 2 ? ($step + 1) / 2 : -$step / 2}]
+      foreach row $rows {
+        set origin [lindex [$row getOrigin] 0]
+        set row_box [$row getBBox]
+        set first [expr {int(round(double($port_x - $width / 2 - $origin) / $site_width)) + $shift}]
+        set x [expr {$origin + $first * $site_width}]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
+        }
+        set free 1
+        for {set site $first} {$site < $first + $sites} {incr site} {
+          if {[dict exists $occupied [$row getName] $site]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $buffer setOrient [$row getOrient]
+          $buffer setLocation $x [$row_box yMin]
+          $buffer setPlacementStatus FIRM
+          mark_sites occupied $row $x [expr {$x + $width}]
+          set worst_shift [expr {max($worst_shift, abs($shift))}]
+          set placed 1
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "no free site within $max_shift sites of [$buffer getName]'s port in the $band band"
+    }
+  }
+  puts [format "%s band: %d port buffers across from their ports, worst shift %d sites" $band [llength $entries] $worst_shift]
+}
+set_dont_touch [get_cells -quiet [lmap entry [concat {*}[dict values $port_buffers]] {[lindex $entry 1] getName}]]
+
+# header bus tree
+# Each hb_ bit fans out to the same pin of all four partitions, two above
+# and two below the spine's hub, from one driver or from two that synthesis
+# split. Driving both pairs over 100 um of wire, 101 of those drivers missed
+# the 320 ps slew limit at SS once routed (finish-1). Where a net reaches
+# both the west pair (P0 over P2) and the east pair (P1 over P3), each
+# pair's pins get a buffer of their own, on the line between them, so no
+# branch is longer than the distance between a pair's pins.
+set hub_pins [dict create]
+foreach inst $partitions {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set side [expr {$x0 + $x1 < [$die xMin] + [$die xMax] ? "west" : "east"}]
+  foreach iterm [$inst getITerms] {
+    if {![string match hb_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    set pins [expr {[dict exists $hub_pins $net_name $side] ? [dict get $hub_pins $net_name $side] : {}}]
+    dict set hub_pins $net_name $side [concat $pins [list $iterm]]
+  }
+}
+set tree_buffers 0
+set index 0
+dict for {net_name sides} $hub_pins {
+  if {[dict size $sides] < 2} {
+    continue
+  }
+  dict for {side pins} $sides {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    # Buffers of neighbouring bits are staggered over the middle half of a
+    # pair's span, so that the hub's rows are not packed along one line.
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set y [expr {$low + ($high - $low) * (0.25 + 0.5 * ($index % 8) / 7.0)}]
+    set x [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}]
+    insert_buffer -buffer_cell $hub_tree_buffer \
+      -load_pins [lmap iterm $pins {sta::find_pin [$iterm getName]}] \
+      -location [list [um $x] [um $y]] -buffer_name hb_tree_${side}_$index -net_name hb_tree_${side}_net_$index
+    incr tree_buffers
+  }
+  incr index
+}
+puts "header bus tree: $tree_buffers buffers on $index nets"
 
 # scan stitch
 # The top's core-domain flops fill chains 32 to 38 and the AXI-domain flops

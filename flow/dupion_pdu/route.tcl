@@ -89,7 +89,7 @@ if {[check_timing_at_route $timing -100.0 -50.0]} {
   repair_timing -setup -repair_tns 100 -setup_margin 20
   unset_case_analysis [get_ports scan_en]
   unset_dont_use {HB*xp67_ASAP7_75t_L}
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 12 -setup_margin 10
   set_dont_use {HB*xp67_ASAP7_75t_L}
   detailed_placement
   check_placement
@@ -100,6 +100,38 @@ if {[check_timing_at_route $timing -100.0 -50.0]} {
   estimate_parasitics -global_routing
   set timing [report_stage_timing "global route, repaired" $report.grt_repair.rpt]
   check_timing_at_route $timing -30.0 -5.0
+}
+
+# design rules on the final global routes
+# The header bus drivers were the top's 101 slew misses at SS on the routed
+# layout (finish-1), with no repair after global route unless timing
+# failed. Slew and capacitance are repaired on the global routes with the
+# partition's margins (30% and 20%, for the detours that extraction shows),
+# and hold behind them with the 12 ps margin that the kit update's 10% more
+# capacitance needs, up to three rounds on the new routes.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 20
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 12 -setup_margin 10
+  set_dont_use {HB*xp67_ASAP7_75t_L}
+  detailed_placement
+  check_placement
+  global_route -end_incremental -verbose
+  estimate_parasitics -global_routing
+  set timing [report_stage_timing "global route, design rules, round $round" $report.grt_rules.rpt]
+  check_timing_at_route $timing -30.0 -5.0
+  set rules [list slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "global route, round $round: design rule violations $rules"
+  if {[tcl::mathop::+ {*}[dict values $rules]] == 0} {
+    break
+  }
+}
+if {[tcl::mathop::+ {*}[dict values $rules]] > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.grt_rules.rpt
+  error "global route: design rule violations remain ($rules), see $report.grt_rules.rpt"
 }
 
 # antennas

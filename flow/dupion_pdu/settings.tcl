@@ -47,3 +47,7 @@ set first_chain 32
 # spread the hub over the room that the spine has.
 set place_density 0.40
 set place_padding 1
+set hub_tree_buffer BUFx4f_ASAP7_75t_L
+
+# clock tree
+set hold_keepout_slack 350.0

@@ -267,6 +267,193 @@ foreach inst [concat $partitions $srams] {
 close $report
 puts [exec cat $out_dir/reports/macros.rpt]
 
+# logic region
+# Rows stay only where the top's own logic goes, so that the logic fills its
+# region at the 52% target: a column along the west pins for their port
+# buffers, a strip along the data flow from there to the hub, holding the
+# sequence table, the hub between the four partitions' hb_ pins, the corner
+# at the east pins for the register file, and a pad beside each partition's
+# clock pin for its clock buffer. The rest of the spine and the channels
+# between the partitions are left to routing. The strip's height is what
+# sizes the region, from the synthesized cells and the growth that
+# placement, scan and the clock tree add.
+set logic_area 0.0
+set ports 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $partition_master} {
+    continue
+  }
+  set logic_area [expr {$logic_area + $area}]
+  if {[regexp {^DFFHQN?x(\d)_ASAP7_75t_L$} [$master getName] -> drive]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+    set logic_area [expr {$logic_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+  }
+}
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![regexp {^(cw|cr)_} [$bterm getName]]} {
+    set logic_area [expr {$logic_area + [um [$port_buffer getWidth]] * [um [$port_buffer getHeight]]}]
+  }
+}
+set region_area [expr {$logic_area * (1 + $logic_growth) / $target_utilization}]
+set register_file_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match ${register_file_instance}/* [$inst getName]]} {
+    set master [$inst getMaster]
+    set register_file_area [expr {$register_file_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+if {$register_file_area == 0.0} {
+  error "no cells under $register_file_instance"
+}
+
+set halo $macro_halo
+set part_h [um [$partition getHeight]]
+set p0_box [[in_quadrant NW] getBBox]
+set p2_box [[in_quadrant SW] getBBox]
+set p1_box [[in_quadrant NE] getBBox]
+set p3_box [[in_quadrant SE] getBBox]
+set p0_x1 [um [$p0_box xMax]]
+set p0_y0 [um [$p0_box yMin]]
+set p2_y1 [um [$p2_box yMax]]
+set p1_x0 [um [$p1_box xMin]]
+set p3_x0 [um [$p3_box xMin]]
+set p3_y0 [um [$p3_box yMin]]
+set p3_y1 [um [$p3_box yMax]]
+set core_x0 [um [[$block getCoreArea] xMin]]
+set core_x1 [um [[$block getCoreArea] xMax]]
+set spine_low [expr {$p2_y1 + $halo}]
+set spine_high [expr {$p0_y0 - $halo}]
+set gap_low [expr {$p3_y1 + $halo}]
+
+proc pin_east_x {inst pattern} {
+  set east {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set x [[$iterm getBBox] xMax]
+      if {$east eq {} || $x > $east} {
+        set east $x
+      }
+    }
+  }
+  return $east
+}
+set hub_x0 [expr {[um [pin_west_x [in_quadrant SW] hb_*]] - $hub_margin}]
+set hub_x1 [expr {[um [pin_east_x [in_quadrant NE] hb_*]] + $hub_margin}]
+set east_corner [expr {$register_file_area * (1 + $logic_growth) / $target_utilization / ($spine_high - $gap_low)}]
+set region [list \
+  [list $core_x0 $spine_low [expr {$core_x0 + $west_column}] $spine_high] \
+  [list $hub_x0 $spine_low [expr {$p1_x0 - $halo}] $spine_high] \
+  [list [expr {$p1_x0 - $halo}] $gap_low $hub_x1 $spine_high] \
+  [list [expr {$core_x1 - $east_corner}] $gap_low $core_x1 $spine_high]]
+foreach inst $partitions {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set part_box [$inst getBBox]
+  set inward [expr {abs([dbu $pin_y] - [$part_box yMax]) < abs([dbu $pin_y] - [$part_box yMin]) ? 1 : -1}]
+  lappend region [list [expr {$pin_x - $clock_pad / 2}] [expr {min($pin_y, $pin_y + $inward * $clock_pad)}] \
+    [expr {$pin_x + $clock_pad / 2}] [expr {max($pin_y, $pin_y + $inward * $clock_pad)}]]
+}
+proc boxes_area {boxes} {
+  set total 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $total
+}
+set fixed_area [boxes_area $region]
+set strip_length [expr {$hub_x0 - $core_x0 - $west_column}]
+set strip_h [expr {($region_area - $fixed_area) / $strip_length}]
+set sram_top [expr {$sram_y + [um [[[lindex $srams 0] getMaster] getHeight]] + $halo}]
+set strip_h [expr {min($spine_high - $spine_low, max($strip_h, $sram_top - $spine_low + $halo))}]
+lappend region [list [expr {$core_x0 + $west_column}] $spine_low $hub_x0 [expr {$spine_low + $strip_h}]]
+set report [open $out_dir/reports/region.rpt w]
+puts $report [format "logic_area_um2 %.1f\nregion_area_um2 %.1f\nstrip_height_um %.2f" $logic_area $region_area $strip_h]
+foreach box $region {
+  puts $report [format "box %.3f %.3f %.3f %.3f" {*}$box]
+}
+close $report
+puts [exec cat $out_dir/reports/region.rpt]
+
+# Rows outside the bands are cut to the region. The bands are the strips
+# beyond the partitions' outer edges, which hold their port buffers.
+proc covered_spans {boxes y0 y1} {
+  set spans {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by0 <= $y0 + 1e-6 && $by1 >= $y1 - 1e-6} {
+      lappend spans [list $bx0 $bx1]
+    }
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x0 x1
+    if {$merged ne {} && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+set kept 0.0
+set stubs 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  if {$y0 >= $p0_y0 + $part_h - 1e-6 || $y1 <= $p2_y1 - $part_h + 1e-6} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_x0 [um [$box xMin]]
+  set row_x1 [um [$box xMax]]
+  set spans [covered_spans $region $y0 $y1]
+  if {$y1 <= $p3_y0 + 1e-6} {
+    lappend spans [list [expr {$p3_x0 - $halo}] $row_x1]
+  }
+  odb::dbRow_destroy $row
+  set part 0
+  foreach span $spans {
+    lassign $span x0 x1
+    set first [expr {int(ceil(([dbu [expr {max($x0, $row_x0)}]] - $origin_x) / double($spacing)))}]
+    set sites [expr {int(floor(([dbu [expr {min($x1, $row_x1)}]] - $origin_x) / double($spacing))) - $first}]
+    if {$sites < 10} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$part $site [expr {$origin_x + $first * $spacing}] $origin_y $orient HORIZONTAL $sites $spacing
+    set kept [expr {$kept + $sites * [um $spacing] * ($y1 - $y0)}]
+    incr part
+  }
+
+  # The legalizer's checker indexes rows by their count from the bottom, and
+  # stops with a range error where a row level has no row at all, also where
+  # the taps' halo cuts the last one away. Each level therefore keeps a stub
+  # of ten sites in the middle of the channel between the partitions, clear
+  # of their halos.
+  set stub_x [expr {($p0_x1 + $p1_x0) / 2}]
+  set covered 0
+  foreach span $spans {
+    if {[lindex $span 0] <= $stub_x && [lindex $span 1] >= $stub_x + 10 * [um $spacing]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    set first [expr {([dbu $stub_x] - $origin_x) / $spacing}]
+    odb::dbRow_create $block ${name}_stub $site [expr {$origin_x + $first * $spacing}] $origin_y $orient HORIZONTAL 10 $spacing
+    incr stubs
+  }
+}
+puts [format "logic region: %.1f um2 of rows, %d row stubs" $kept $stubs]
+
 # taps
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -136,63 +136,11 @@ set bands [dict create \
 # placement only.
 lassign [dict get $bands escape] escape_x0 escape_y0 escape_x1 escape_y1
 set escape_blockage [odb::dbBlockage_create $block $escape_x0 [expr {$escape_y0 + round($cluster_band * $dbu)}] $escape_x1 $escape_y1]
-
-# The global placer spreads cells over the core, rows or not, so the parts
-# of the core that the floorplan left without rows are blocked while it
-# runs. Rows of equal height with the same gaps merge into one box.
-proc rowless_boxes {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set spans [dict create]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend spans [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
-  }
-  set open {}
-  set boxes {}
-  foreach key [lsort -integer -index 0 [dict keys $spans]] {
-    lassign $key y0 y1
-    set gaps {}
-    set x [$core xMin]
-    foreach span [lsort -integer -index 0 [dict get $spans $key]] {
-      lassign $span x0 x1
-      if {$x0 > $x} {
-        lappend gaps [list $x $x0]
-      }
-      set x [expr {max($x, $x1)}]
-    }
-    if {$x < [$core xMax]} {
-      lappend gaps [list $x [$core xMax]]
-    }
-    set next {}
-    foreach gap $gaps {
-      set found [lsearch -exact -index 0 $open $gap]
-      if {$found >= 0 && [lindex $open $found 2] == $y0} {
-        lappend next [list $gap [lindex $open $found 1] $y1]
-        set open [lreplace $open $found $found]
-      } else {
-        lappend next [list $gap $y0 $y1]
-      }
-    }
-    set boxes [concat $boxes $open]
-    set open $next
-  }
-  set boxes [concat $boxes $open]
-  return [lmap box $boxes {
-    lassign $box gap y0 y1
-    list [lindex $gap 0] $y0 [lindex $gap 1] $y1
-  }]
-}
-set rowless [lmap box [rowless_boxes] {odb::dbBlockage_create $block {*}$box}]
-puts "global placement: [llength $rowless] blockages over the core without rows"
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 puts "global placement: [expr {[clock seconds] - $start}] s"
 odb::dbBlockage_destroy $escape_blockage
-foreach blockage $rowless {
-  odb::dbBlockage_destroy $blockage
-}
 
 set regions [dict create]
 dict for {name box} $bands {

@@ -21,14 +21,6 @@ set sram_channel 10.0
 set sram_hub_gap 12.0
 set sram_lift 4.0
 
-# logic region
-set target_utilization 0.52
-set logic_growth 0.12
-set west_column 8.0
-set hub_margin 6.0
-set register_file_instance u_regs
-set clock_pad 6.0
-
 # taps
 set tap_distance 25
 
@@ -53,7 +45,7 @@ set first_chain 32
 # detailed route left 2,400 of its 5,561 markers there, mostly M2 and M3
 # shorts at cell pins. The lower density and a site of padding on each side
 # spread the hub over the room that the spine has.
-set place_density 0.62
+set place_density 0.40
 set place_padding 1
 set hub_tree_buffer BUFx4f_ASAP7_75t_L
 

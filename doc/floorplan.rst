@@ -319,24 +319,35 @@ south       ``cw_*``, ``cr_*`` of clusters       straight below the partition pi
 Power grid
 ^^^^^^^^^^
 
+The grid is in ``flow/dupion_pdu/grid.tcl``, which the floorplan script
+sources after the taps.
+
 ==========  ============  =========  ==========================================
 Layer       Width (um)    Pitch      Use
 ==========  ============  =========  ==========================================
 M1, M2      0.018         0.54       rails following the rows
-M7          0.544         7.2        straps over the whole core, VDD and VSS
-                                     0.544 um apart
-M8, M9      1.6           21.6       mesh, VDD and VSS 1.6 um apart, M9 as pins
-M5, M6      0.12, 0.288   2.7, 5.4   register file grids, onto their M4 bars
+M7          0.544         7.2        core straps, VDD and VSS 0.544 um apart;
+                                     over each partition and register file
+                                     straps of its own at the same pitch, with
+                                     a VDD and VSS pair astride its middle line
+M8, M9      2.0           7.2        mesh, the two nets 3.6 um apart, M9 as pins
+M5          0.216         2.7        register file grids, onto their M4 bars,
+                                     a pair astride the middle line
+M6          0.288         5.4        register file grids
 ==========  ============  =========  ==========================================
 
-The M7 pitch is under a register file's width, so both nets cross every one
-of them. The partitions' supply pins are their M6 straps, which the M7 straps
-cross and reach through V6 with a cut pitch of 0.078 um. The M8 to M9 vias use
-a cut pitch of 0.114 um, and M2 reaches M7 through a via stack wherever a
-rail crosses an M7 strap. M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm
-per square) with ``set_layer_rc``. In the fuse keep-out the rows are
-shortened and M1 to M7 are obstructed, so only the M8 and M9 mesh passes over
-it. The floorplan script ends with ``check_power_grid`` on both nets.
+The partitions' supply pins are their M6 straps, which the M7 straps cross
+and reach through V6 with a cut pitch of 0.078 um. The M8 to M9 vias use a
+cut pitch of 0.114 um, and M2 reaches M7 through a via stack wherever a
+rail crosses an M7 strap. M8 and M9 get the extraction rules' resistance
+(8.4e-3 and 8.9e-3 ohm per square) with ``set_layer_rc``. M8 takes no strap
+wider than 2 um, so the mesh gets its conductance from its pitch. The
+static IR check draws a macro's whole current at the middle of each of its
+supply pin shapes, so every macro has a strap pair astride its middle,
+placed from a query of its width. The derivation is in the specification,
+section Power. In the fuse keep-out the rows are shortened and M1 to M7
+are obstructed, so only the M8 and M9 mesh passes over it. The floorplan
+script ends with ``check_power_grid`` on both nets.
 
 Placement and utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -279,12 +279,59 @@ Power
 -----
 
 The partition has M1/M2 rails and M5/M6 straps, with its supply pins on the M6
-straps. The top adds M7 straps, which cross every partition strap, and an
-M8/M9 mesh at 14.4 um pitch with its pins on M9. The pitch is under the 16 um
-bump pad, so every pad of the 50 um bump array crosses a strap of its rail.
-The static IR-drop limit of 2% per rail is shared as 0.6% inside a partition
-and 1.4% at the top, since the drops add. The fuse keep-out has no M1 to M7
-shape, and the mesh passes over it on M8 and M9.
+straps, and an M5 strap pair just inside every row end beside a macro halo.
+The top adds M7 straps, which cross every partition strap, and an M8/M9 mesh
+with its pins on M9. The static IR-drop limit of 2% per rail is shared as
+0.6% inside a partition and 1.4% at the top, since the drops add. The fuse
+keep-out has no M1 to M7 shape, and the mesh passes over it on M8 and M9.
+
+The top's grid is sized against the drop as follows. The top draws about
+225 mW at 0.7 V, 321 mA a rail, from 90 bumps a rail on a 50 um array, each
+modelled as source points along the M9 straps under a 16 um pad. Each
+partition takes 43.9 mW (62.7 mA), so the four take 175.5 mW. Each register
+file takes 6.7 mW (9.6 mA), its Liberty power and the 2 mW that the limits
+add, and the four stand within 53 x 34 um of the spine, so 38 mA is drawn
+where the rest of the spine draws about 1 uA per um2. The other cells take
+22.7 mW together. The static check draws a macro's whole current at the
+middle of each of its supply pin shapes: a partition's at the middle of its
+21 M6 pins a net, a register file's at the middle of its M4 bars.
+
+All layers from M7 to M9 have 0.401 ohm per square. The first routed top had
+1.6 um M8 and M9 straps at 14.4 um pitch, 3.6 ohm per square for each net.
+An analysis of that database with the sign-off's solve, repeated on a
+scratch copy, found 17.9 mV at ``g_ram[1]`` of the tagger, of which 7.5 mV was
+in M8, 2.6 mV in M7 and 4.2 mV in the register file's own straps; one M8
+strap alone carried 11.7 mV over the 24 um to the nearest M9 strap with a
+bump. At the middle of ``u_group1`` the VSS drop was 14.1 mV, and 7.8 mV of it
+lay in the partition's M6 pins (1.32 ohm per um) between their middle and
+the nearest VSS M7 strap, 2.34 um away. The M2 to M7 via stacks and the
+rails carried under 0.2 mV at either spot.
+
+M8 allows no strap wider than 2 um, so M8 and M9 now have 2.0 um straps at
+7.2 um pitch, 1.44 ohm per square for each net, and each pad crosses two
+straps of its rail. Each partition and register file has M7 straps of its
+own at the 7.2 um pitch, with a VDD and VSS pair astride its middle line,
+which puts a via array 0.54 um from the middle of every pin (0.7 ohm of M6)
+wherever the macro stands. The register files' M5 straps are 0.216 um
+wide, in a pair astride the middle. The M7 straps still block 19% of M7
+track length, as before. The figures below are from the same scratch solve
+on the first routed top's placement and power, with the grid rebuilt; the
+new grid has not yet been routed.
+
+===============================  ==============  ==============  ==========
+Grid                             VDD worst       VSS worst       M7 blocked
+===============================  ==============  ==============  ==========
+First routed top                 17.9 mV, 2.55%  14.1 mV, 2.01%  19.0%
+New mesh only                    8.2 mV, 1.16%   9.3 mV, 1.33%   19.0%
+New mesh and macro straps        6.6 mV, 0.94%   6.9 mV, 0.99%   18.9%
+Same, M7 at 10.8 um              6.8 mV, 0.97%   7.2 mV, 1.02%   12.8%
+Same, M7 at 14.4 um              10.4 mV, 1.48%  9.6 mV, 1.37%   9.9%
+===============================  ==============  ==============  ==========
+
+With the new grid the worst VDD point is the middle of ``u_group3``'s pins
+and the worst VSS point a register file's clock buffer at the end of a rail.
+M7 at 14.4 um would leave the spine's rails over the 1.4% share, and 10.8 um
+little margin for a new placement, so M7 stays at 7.2 um.
 
 Scan
 ----

@@ -273,47 +273,7 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # power grid
-# M1/M2 rails, M7 straps and an M8/M9 mesh. The core's M7 straps run on over
-# the partitions and register files, whose grids only add the vias and the
-# straps below. The M7 pitch is under a register file's width, so that
-# both nets cross every one of them.
-set_kit_rc
-foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# The via rows between M6 and M7 need a cut pitch of 0.078 um and those
-# between M8 and M9 of 0.114 um, or the default arrays break the deck's spacing.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.544 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing 1.6 -pitch $upper_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing 1.6 -pitch $upper_pitch -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# The partitions' supply pins are their M6 straps.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
-
-# The register files' supply pins are M4 bars. M5 and M6 straps of their own
-# cross them and reach the M7 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -orient {R0 MY} -halo [lrepeat 4 [expr {$macro_halo / 2}]]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
-
-pdngen
+source $flow_dir/dupion_pdu/grid.tcl
 
 # pins
 suppress_message PPL 70

@@ -27,8 +27,9 @@ set tap_distance 25
 # grid
 set m7_pitch 7.2
 set m7_width 0.544
-set upper_pitch 14.4
-set upper_width 1.6
+set upper_pitch 7.2
+set upper_width 2.0
+set sram_m5_width 0.216
 
 # routing
 set min_routing_layer M2

@@ -42,7 +42,7 @@ TOP_SCRIPTS := $(FLOW_DIR)/common/libraries.tcl $(FLOW_DIR)/dupion_pdu/settings.
 TOP_ENV = OUT_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) NETLIST=$(TOP_DIR)/1_synth.v \
 	SDC=$(PROJECT_DIR)/constraints/dupion_pdu.sdc
 
-$(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_SCRIPTS) $(FLOW_DIR)/dupion_pdu/floorplan.tcl,$(FLOW_HOME) $(OPENROAD_TOOL)))
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_SCRIPTS) $(FLOW_DIR)/dupion_pdu/floorplan.tcl $(FLOW_DIR)/dupion_pdu/grid.tcl,$(FLOW_HOME) $(OPENROAD_TOOL)))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_SCRIPTS) $(FLOW_DIR)/dupion_pdu/place.tcl $(FLOW_DIR)/common/scan.tcl,$(FLOW_HOME) $(OPENROAD_TOOL)))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/1_synth.v $(VIEW_DIR)/pdu_group.lef

@@ -357,8 +357,19 @@ cluster port buffers are fenced into three bands: north of P0 and P1, south of
 P2, and the escape band under P3 west of the keep-out. The bands stop at the
 partitions' 1.08 um halo and hold nothing else. The fences are set after
 global placement, because global placement counts every tap of the design as
-fixed area inside each region and then diverges. The rest of the top's logic
-is placed in the spine, its east arm and the channels.
+fixed area inside each region and then diverges. Each cluster port buffer is
+then placed at its port's x, in the free row nearest the die edge, and
+fixed. Left to global placement, the buffers spread evenly along each band,
+up to 12 um from their ports, and their wires along the band overflowed
+where P1's west end meets the channel. The rest of the top's logic is placed
+in the spine, its east arm and the channels.
+
+Each ``hb_`` bit goes to the same pin of all four partitions. Where a bit's
+net reaches both the west pair (P0 over P2) and the east pair (P1 over P3),
+each pair gets a BUFx4f of its own on the line between its two pins, so that
+no branch is longer than a pair's span (76 um in the west, 36 um in the
+east). Neighbouring bits' buffers are staggered over the middle half of
+that line.
 
 Utilization is counted as for the partition (cells with taps, plus macros,
 over the row area), for the logic region and for each band on its own. These
@@ -400,6 +411,7 @@ top level on ``3_place.odb`` (or on ``TOP_CHECK_DB``). It fails when a row,
 an instance, a pin below M8 or a supply or signal shape on M1 to M7 enters
 the 50 x 40 um keep-out at the die's southeast corner, when a partition's
 orientation doesn't match its quadrant or a register file isn't R0 or MY,
+when a partition's M3 or M5 pin is off the top's tracks,
 when a channel between the partitions of a row is over 12 um, when a
 ``rx_``, ``body_``, ``s_axil_`` or cluster port is on the wrong edge or
 layer, or a cluster port is more than one M5 track from its partition pin,

@@ -31,6 +31,30 @@ The partition is hardened once and placed four times (``u_group0`` to
 ``8g`` to ``8g+7``. The top holds the spine: ingress, arbiter, header path and
 register file.
 
+The planned size was about 105,000 placed cells: 22,000 in the partition and
+17,000 of the top's own. Placed and routed, the design has 4 x 24,164 +
+52,276 = 148,932 cells, taps and fill not counted. The queue depth stays at
+16, for the reason the run record First synthesis and the queue depth gives:
+entries beyond 16 can never be used, since a cluster has 16 threads. The
+difference is in cells that the estimate left out, chiefly the top's port
+buffers and the hold buffers of the scan shift paths. The corrected planned size of each level is this.
+
+=================================  ==============  ======================
+Cells (taps and fill excluded)     pdu_group       dupion_pdu
+=================================  ==============  ======================
+Synthesized logic and flops        17,010          36,739
+Port buffers                       2,856           9,961
+Hold buffers                       2,530           3,651
+Repair and scan buffers            1,575           1,544
+Clock tree buffers                 193             381
+Total                              24,164          52,276
+Taps and endcaps, besides          2,254           4,923
+=================================  ==============  ======================
+
+The partition's figures are from its fourth build (eco-4), the top's from
+finish-1. The top's next build adds 1,294 header-bus buffers (see the
+floorplan document, Placement and utilization).
+
 Pipeline
 --------
 

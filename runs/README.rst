@@ -279,3 +279,73 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 5 (routing); DRC pass
      - 24 checks pass; routing, lvs (1 short), electrical (101 slew pins), ir (2.55%), levels fail
      - dupion_pdu/first_gds.rst
+   * - route-4a
+     - pdu_group
+     - rebuild with on-track pins and rail-end straps; stopped at global route
+     - -2.28 (global route)
+     - -4.84
+     - +8.90
+     - 0
+     - --
+     - one pin over the slew limit after the design-rule repair
+     - pdu_group/fourth_build.rst
+   * - route-4
+     - pdu_group
+     - route stage with the design-rule repair repeated (round 2 clean)
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 23,935 cells, 3,410.7 um2, 53.56%
+     - pdu_group/fourth_build.rst
+   * - ref1 a
+     - dupion_pdu
+     - port buffers at their ports, header bus tree, trunks laid from the final tap; stopped at global route
+     - -32.02 (global route, repaired)
+     - -79.67
+     - +6.05
+     - 0
+     - --
+     - 49,378 cells at placement, logic region 31.7%
+     - dupion_pdu/closure_trials.rst
+   * - ref1 b
+     - dupion_pdu
+     - as ref1 a, hold repair at the tree with a 100 ps setup margin
+     - -22.35 (global route, repaired)
+     - -51.69
+     - +11.17
+     - 0
+     - --
+     - tree +60.09 after repair
+     - dupion_pdu/closure_trials.rst
+   * - util1
+     - dupion_pdu
+     - utilization attempt 1, rows only in a 52%-sized logic region; stopped after the tree
+     - -266.51 (tree, repaired)
+     - -29,536
+     - -68.36
+     - --
+     - --
+     - 49,081 cells at placement, logic region 47.7%
+     - dupion_pdu/closure_trials.rst
+   * - eco-4
+     - pdu_group
+     - ECO round on route-4, every net routed again from its guides (3,320 s at 7 threads)
+     - +21.10 (extracted)
+     - 0
+     - +6.63
+     - --
+     - 0
+     - 24,164 cells, 53.65%
+     - pdu_group/fourth_build.rst
+   * - signoff-4
+     - pdu_group
+     - whole sign-off of eco-4's finish (8 cores): SIGNOFF PASS, 28 checks pass
+     - +24.8
+     - 0
+     - +6.8
+     - --
+     - DRC and LVS pass
+     - IR VDD 0.227%, VSS 0.232%; clock slew 31.9 ps at TT; power 44.0 mW
+     - pdu_group/fourth_build.rst

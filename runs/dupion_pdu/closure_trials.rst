@@ -1,0 +1,205 @@
+Top closure trials to global route
+==================================
+
+The top was built again from its synthesized netlist against views of the
+rebuilt partition's clock-tree database (``4_cts``), so every timing figure
+here rests on that partition estimate. The trials were judged at placement,
+clock tree and global route, as the causes of finish-1's misses were found
+and fixed in the scripts. None reached detailed routing. Trial folders were
+scratch copies of the build (ref1 for the flow as committed, util1 for the
+utilization attempt); times are in ps unless stated.
+
+Global route overflow at the channel mouth
+------------------------------------------
+
+grt-2 and drt-3 went on with 138 overflows at the north end of the channel
+between P0 and P1 and in the band beside it. The congestion report named
+cluster 15's ``cw_data`` nets and the nets between their port buffers and
+P1's pins, running horizontally::
+
+    srcs: net:net4956 ... net:cw_data[3969] net:cw_data[3975] ...
+    comment: capacity:23 usage:25 overflow:2
+    bbox = (190.9500, 307.2300) - (191.5200, 307.8000)
+
+    net4956  output4956/A (BUFx2) @ 191.3, 308.2 | u_group1/cw_data[1912] @ 200.0, 304.5
+
+Measured on finish-1, the north band's port buffers stood up to 12 um from
+their ports along x, by a gradient that runs out from the middle of each
+partition's pin span (mean -7.97 um at x 200 to 210 um, +6.15 um at x 160 to
+170 um). Global placement spreads the band's buffers evenly over the whole
+band, including the pin-free far end and the channel mouth, and the fence
+keeps them there. The place stage now puts each cluster port buffer at its
+port's x, in the free row nearest the die edge, and fixes it::
+
+    north band: 4288 port buffers across from their ports, worst shift 0 sites
+    south band: 2144 port buffers across from their ports, worst shift 0 sites
+    escape band: 2144 port buffers across from their ports, worst shift 0 sites
+
+The first global route of ref1 ended with 0 overflows on every layer
+(M2 29.2%, M3 38.8% usage), where grt-2 had 138.
+
+Slew on the header bus
+----------------------
+
+All 101 pins over the 320 ps slew limit at SS in signoff-1 were INVx2
+outputs driving ``hb_`` pins, for example::
+
+    u_header/_3132_/Y 391.50  INVx2  fo=4  driver (101.8, 189.0)
+        net (101.9, 117.4) - (199.1, 193.4): u_group1/2/3 hb_meta[80]
+
+Each bit goes to the same pin of all four partitions: the west pair P0 over
+P2 at x 133 to 174 um, the east pair P1 over P3 at x 195 to 236 um, 76 um and
+36 um apart in y. Synthesis splits some bits over two drivers. The place
+stage now gives each partition pair of a bit that reaches both pairs a
+BUFx4f of its own on the line between the pair's pins, staggered over the
+middle half of that line::
+
+    header bus tree: 1294 buffers on 647 nets
+
+On ref1's global routes the design-rule repair then left 0 slew, capacitance
+and fanout misses after one round.
+
+Partition clock pins
+--------------------
+
+At finish-1 the partitions' clock pins were up to 48.6 ps late against the
+top's register mean at the typical corner (u_group1), and 52.3 ps at FF. On
+finish-1's SPEF the path to ``u_group1/clk`` showed why::
+
+    clkbuf_partition_u_group1_tap/Y         30.57  644.05
+    clkbuf_partition_u_group1_repeater1/Y  102.55  746.60
+    clkbuf_partition_u_group1_repeater2/Y   52.24  798.84
+
+The tap buffer had been moved to an earlier tap after its repeaters were laid
+for the first guess, so 132 um of trunk ran unbuffered from the clk port to
+the first repeater (127.5 ps of slew at its input). The clock stage now lays
+the trunk again from the final tap, with a repeater every 60 um, and sets
+each tap buffer 4 um from its tap towards the pin::
+
+    u_group1: trunk of 278 um from net14118, 4 repeaters
+
+Offsets of each partition's registers (pin arrival plus the view's 210.5 ps
+slow and 132.2 ps fast latency) against the top's register mean:
+
+==========  ===============  ===============  ================
+Partition   finish-1, FF     ref1 tree, slow  ref1 tree, fast
+==========  ===============  ===============  ================
+u_group0    0.7              1.8              5.4
+u_group1    52.3             0.7              12.4
+u_group2    28.6             -5.8             3.6
+u_group3    44.3             3.1              14.5
+==========  ===============  ===============  ================
+
+The ref1 figures are on the tree's estimated parasitics. At ref1's global
+route the slow offsets were -11.4, -10.3, -19.4 and -3.3 ps. The routed
+figures and the typical corner still have to be measured; the top's ECO
+stage reports them at every corner and stops on a partition more than 40 ps
+late.
+
+Clock root short
+----------------
+
+drt-3's short between ``net12828`` (the clk port's buffer output) and VDD on
+M3 at (4.39, 187.63) um lay under the first VDD M7 strap, at x 3.896 to
+4.44 um, whose M2-M7 via stacks take M3 to M6 over the strap's width at every
+rail. The port's buffer and the root's first loads (the partition taps and
+the register tree's pad) all sat at x 3.6 to 4.3 um beside the port. The
+clock stage now moves every cell on the clk port's net or on the net its
+buffer drives east of any strap it lies under, before legalization::
+
+    clock root: 2 of 6 cells moved clear of the strap via stacks
+
+Whether the short is gone can only be seen after detailed routing.
+
+Hold delay on the tagger's write-back
+-------------------------------------
+
+ref1's first global route read -40.92 setup at SS, and -32.02 after repair,
+against the stage's limit of -30, so it stopped. The worst path, from
+``u_header/e3_hash[4]`` to ``g_ram[2]`` ``wdata_in[63]``, carried three hold
+cells::
+
+    hold14945/Y (HB4xp67)                 83.15
+    hold17924/Y (HB4xp67)                 90.81
+    u_header/u_tagger/hold14344/Y (HB4)  130.97
+    slack (VIOLATED)                     -32.02
+
+At the fast corner the first of them serves the shift path from
+``e3_hash[4]`` to ``sweep_row[2]`` SI, whose capture clock is 46 ps later::
+
+    u_header/e3_hash[4]$_DFF_P_/QN   28.41  318.42
+    hold14945/Y (HB4xp67)            38.45  356.87  (fanout 2: SI and the logic)
+    sweep_row[2]/SI                  slack 15.76 (MET)
+
+So the clock stage's hold repair had put a shift path's delay on a net that
+also starts the tagger's read-modify-write, the design's known worst path.
+Its ``-setup_margin`` of 100 ps did not keep it off (the second trial had the
+same three cells and read -22.35 after the global-route repair), because
+the tree estimate reads that path about 80 ps better than global route
+does. The clock stage now marks every net whose driver has under 350 ps of
+setup slack untouchable during hold repair, and first splits the scan
+inputs on those nets onto a buffer of their own.
+
+==========  ==================================  =========  =========  ===========  ==========
+Trial       Clock stage hold repair             Tree WNS   GRT WNS    GRT repaired Overflow
+==========  ==================================  =========  =========  ===========  ==========
+ref1 a      margin 10                           -1.52      -40.92     -32.02       0
+ref1 b      margin 12, setup margin 100         +60.09     +19.78     -22.35       0
+==========  ==================================  =========  =========  ===========  ==========
+
+Top logic utilization, attempt 1
+--------------------------------
+
+The top's logic filled 31.7% of its region at placement (ref1: 7,018.6 of
+22,132.1 um2), against 52%. The region is every row outside the port-buffer
+bands, and the spine's height is set by the 1,222 west pins. Attempt 1
+(util1, scripts of commit c3d4762) kept rows only where the top's logic
+goes, sized for 52% of its synthesized cells with 12% growth: an 8 um column
+along the west pins, a 53.3 um strip from there to the hub holding the
+sequence table, the hub between the four ``hb_`` pin groups, a corner at the
+east pins sized for ``u_regs``, and 6 um pads at the partition clock pins.
+The rest of the spine and the channels had no rows. Two obstacles were met
+and cleared on the way: the legalizer's checker stops with a range error
+where a row level has no row (a ten-site stub in the channel cures it), and
+the global placer spread cells into the rowless core (blockages there
+during global placement cure it).
+
+===========  ==========================  ==================  ===================
+Trial        Logic rows (um2), used      Placement setup     Tree, after repair
+===========  ==========================  ==================  ===================
+ref1         22,132.1, 31.7%             +104.8              +60.09 (ref1 b)
+util1        14,692.0, 47.7%             +157.5              -266.51, hold -56.0
+===========  ==========================  ==================  ===================
+
+util1's placement was 47.7% with better setup than ref1, but its clock tree
+needed far more hold delay: before repair the worst hold at SS was -248.7
+(``u_header/e2_valid`` SI), against -69.9 in ref1, and the repair left setup
+at -266.5. The tree builder places its buffers by geometry, and in util1 the
+strip's upper part and the middle of the east gap had no rows for them; the
+cause was not traced further in this round. The attempt missed and was
+reverted (commit a1856d9). Attempts 2 and 3 are still to be made.
+
+Port buffers
+------------
+
+Every top port has a BUFx2 (``buffer_ports``). On ref1's tree database, at SS with estimated parasitics and
+the SDC's 10 fF output load:
+
+=============  =======  ==================  ==============================================
+Group          Buffers  Port to buffer (um)  Worst path through the group
+=============  =======  ==================  ==============================================
+``cw_`` out    8,416    1.8 mean, 4.0 worst  u_group3 to cw_data[8125]: buffer 59.5 ps,
+                                             output slew 46.6 ps, slack +221.7
+``cr_`` in     160      1.8, 2.7             cr_valid[29] to u_group3: slack +248.8
+``rx_`` in     619      14.3, 50.7           rx_tdata[155] to the skid register: +243.6
+``body_`` out  603      26.6, 67.7           body_tdata[27]: slew 63.2 ps, slack +498.8
+``s_axil_``    102      5.2, 22.5
+scan ports     80       25.5 and 41.6 mean
+=============  =======  ==================  ==============================================
+
+The ``cw_`` buffers drive the 10 fF load from the die edge. The partition's
+own sign-off already times its ``cw_`` outputs into the same 10 fF, so
+electrically they only move that load off the partition pin. They stay:
+sign-off's electrical check wants a buffer or pad at every switching port,
+and a top without them has not been run through that check. No group was
+found that serves no function there.

@@ -1,6 +1,6 @@
 # ECO rounds on routed databases: the top's repair round, and the kit update from the frozen final databases, after backend.mk
 
-.PHONY: eco-dupion_pdu eco-kit eco-kit-pdu_group eco-kit-dupion_pdu views-kit-pdu_group
+.PHONY: eco-dupion_pdu eco-kit eco-kit-pdu_group finish-kit-pdu_group eco-kit-dupion_pdu views-kit-pdu_group
 
 ECO_SCRIPTS := $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/eco.mk
 
@@ -69,6 +69,18 @@ $(KIT_GROUP_DIR)/5_3_eco.odb: $(KIT_GROUP_DIR)/kit_eco.stamp $(KIT_FILES)
 	$(call kit_openroad,pdu_group,$(KIT_GROUP_ENV))
 	$(call count_banned,$@,$(KIT_GROUP_DIR)/reports/banned_after.txt) \
 		|| { rm -f $@; cat $(KIT_GROUP_DIR)/reports/banned_after.txt; exit 1; }
+
+# Finish of the kit update's partition with the frozen build's finishing
+# script: database, DEF, netlist, GDS and picture
+$(KIT_GROUP_DIR)/6_final.odb: $(GROUP_DIR)/finish.stamp $(KIT_GROUP_DIR)/5_3_eco.odb
+	mkdir -p $(KIT_GROUP_DIR)/logs
+	rm -f $(KIT_GROUP_DIR)/6_final.gds
+	OUT_DIR=$(KIT_GROUP_DIR) SDC=$(PROJECT_DIR)/constraints/pdu_group.sdc QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads $(NUM_CORES) -log $(KIT_GROUP_DIR)/logs/6_final.log \
+		$(FLOW_DIR)/pdu_group/finish.tcl > $(KIT_GROUP_DIR)/logs/6_final.out 2>&1 \
+		|| { rm -f $@; tail -30 $(KIT_GROUP_DIR)/logs/6_final.out; exit 1; }
+
+finish-kit-pdu_group: $(KIT_GROUP_DIR)/6_final.odb
 
 # Partition views of the kit update, as in stages.mk, from its 5_3_eco.odb
 # and the SPEF that the kit update extracted with the raised rules beside it

@@ -349,3 +349,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - DRC and LVS pass
      - IR VDD 0.227%, VSS 0.232%; clock slew 31.9 ps at TT; power 44.0 mW
      - pdu_group/fourth_build.rst
+   * - ref1 c
+     - dupion_pdu
+     - as ref1 b, hold repair kept off nets with under 350 ps of setup slack, scan inputs split off them
+     - +71.64 (global route, repaired)
+     - 0
+     - +10.30
+     - 0
+     - --
+     - 54,371 cells after the tree, 12.5% SLVT
+     - dupion_pdu/closure_trials.rst

@@ -138,14 +138,25 @@ same three cells and read -22.35 after the global-route repair), because
 the tree estimate reads that path about 80 ps better than global route
 does. The clock stage now marks every net whose driver has under 350 ps of
 setup slack untouchable during hold repair, and first splits the scan
-inputs on those nets onto a buffer of their own.
+inputs on those nets onto a buffer of their own::
 
-==========  ==================================  =========  =========  ===========  ==========
-Trial       Clock stage hold repair             Tree WNS   GRT WNS    GRT repaired Overflow
-==========  ==================================  =========  =========  ===========  ==========
-ref1 a      margin 10                           -1.52      -40.92     -32.02       0
-ref1 b      margin 12, setup margin 100         +60.09     +19.78     -22.35       0
-==========  ==================================  =========  =========  ===========  ==========
+    hold repair: 28455 setup-critical nets kept, 758 scan inputs split off them
+    [INFO RSZ-0032] Inserted 3668 hold buffers.
+
+==========  ==================================  =========  =========  ============  ========  ==========
+Trial       Clock stage hold repair             Tree WNS   GRT WNS    GRT repaired  GRT hold  Overflow
+==========  ==================================  =========  =========  ============  ========  ==========
+ref1 a      margin 10                           -1.52      -40.92     -32.02        +6.05     0
+ref1 b      margin 12, setup margin 100         +60.09     +19.78     -22.35        +11.17    0
+ref1 c      margin 12, critical nets kept       +104.05    +114.26    +71.64        +10.30    0
+==========  ==================================  =========  =========  ============  ========  ==========
+
+GRT hold is the worst hold at either corner after the stage's design-rule
+round. The repair left some hold endpoints under the 12 ps margin at the
+tree (RSZ-0064), which the global-route repair then covered. For
+comparison, grt-2 reached +29.2 after its repair, with 138 overflows. ref1 c
+has 54,371 cells after the tree, 12.5% SLVT. It was not routed further in
+this round: the top's next build will run on the partition's final views.
 
 Top logic utilization, attempt 1
 --------------------------------

@@ -19,31 +19,34 @@ partition is in `runs/pdu_group_final.png`, and both placed levels in
 
 ## Targets
 
-Partition figures are from its ECO-3 layout and its whole sign-off
-(signoff-3, scripts of commit dcde50c), top figures from its first whole
-sign-off (signoff-1 of the top, on finish-1 with the GDS merge of commit
-048aa4e), all named in `runs/README.rst`. The top is timed with the
-partition's timing views, and flat timing (flat-1) reads both levels'
-final netlists and parasitics. Every SRAM figure rests on the kit's
-typical-only SRAM models and is an estimate.
+Partition figures are from its fourth build and its whole sign-off
+(signoff-4, SIGNOFF PASS, scripts of commit ca1d195), top figures from its
+first whole sign-off (signoff-1 of the top, on finish-1 with the GDS merge
+of commit 048aa4e), all named in `runs/README.rst`. The top has not yet been
+built on the partition's fourth build; its scripts have changed since
+finish-1 (see Status), and those changes were judged only up to global
+route (ref1 c). The top is timed with the partition's timing views, and flat
+timing (flat-1) read both levels' earlier final netlists and parasitics.
+Every SRAM figure rests on the kit's typical-only SRAM models and is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +20.2 ps; top +46.6 ps; flat +46.6 ps | signoff-3, top signoff-1, flat-1 |
-| Hold | 0 ps, every corner | partition +5.2 ps; top +0.6 ps at FF; flat +1.0 ps | signoff-3, top signoff-1, flat-1 |
+| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +46.6 ps; flat +46.6 ps | signoff-4, top signoff-1, flat-1 |
+| Hold | 0 ps, every corner | partition +6.8 ps; top +0.6 ps at FF; flat +1.0 ps | signoff-4, top signoff-1, flat-1 |
 | Throughput | 1 packet per cycle | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |
-| Utilization, partition | 52% | 53.6% routed | signoff-3 |
-| Utilization, top logic | 52% | 33.1% routed (open) | floorplan check on finish-1 |
-| Channels between partitions | at most 12 um | 11.97 um | floorplan check on finish-1 |
-| SLVT share | at most 32% per level | 16.0% partition, 13.0% top | SLVT script on eco-3 and finish-1 |
-| Static IR drop | 0.6% partition, 1.4% top | partition 0.669% (open); top VDD 2.55%, VSS 2.01% (open) | signoff-3, top signoff-1 |
-| Clock slew at register pins, typical | 60 ps | partition 31.2 ps; top 54.6 ps | signoff-3, top signoff-1 |
-| Signal slew | Liberty and SDC limits | partition 0 pins over; top 101 pins over at SS, worst 391.5 ps against 320 (open) | signoff-3, top signoff-1 |
-| Cells | about 105,000 placed | 4 x 24,132 + 52,276 = 148,804 | eco-3, drt-3 |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | signoff-3, CI |
-| Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 30 and 20 | CI |
+| Utilization, partition | 52% | 53.65% routed | signoff-4, floorplan check |
+| Utilization, top logic | 52% | 33.1% routed; attempt 1 reached 47.7% placed and missed at the clock tree (open) | floorplan check on finish-1, util1 |
+| Channels between partitions | at most 12 um | 11.93 um | floorplan check on the new top floorplan |
+| SLVT share | at most 32% per level | 16.1% partition, 13.0% top | SLVT script on the partition's final and finish-1 |
+| Static IR drop | 0.6% partition, 1.4% top | partition VDD 0.227%, VSS 0.232%; top VDD 2.55%, VSS 2.01% (open; new grid 0.94% and 0.99% in a scratch solve, not routed) | signoff-4, top signoff-1 |
+| Clock slew at register pins, typical | 60 ps | partition 31.9 ps; top 54.6 ps | signoff-4, top signoff-1 |
+| Signal slew | Liberty and SDC limits | partition 0 pins over; top 101 pins over at SS, worst 391.5 ps against 320 (open) | signoff-4, top signoff-1 |
+| Cells | about 105,000 placed | 4 x 24,164 + 52,276 = 148,932 | eco-4, finish-1 |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | signoff-4, CI |
+| Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 30 and 20 | signoff-4, CI |
 
 ## Status
 
@@ -54,46 +57,50 @@ Closed:
 - RTL of every unit at full size, frozen with the outlines of both levels
   (specification, section RTL freeze); testbench from the specification, 12
   runs, all passing; mutants and coverage at both levels in CI.
+- The partition is signed off: SIGNOFF PASS in signoff-4 (28 checks), on a
+  rebuild whose M3 and M5 pins sit on the top's tracks in R0, MX, R180 and
+  MY (the floorplan check now fails on an off-track pin in any of them) and
+  whose grid feeds every row end beside a macro halo (IR 0.669% before,
+  0.232% now). Its own checks pass on the final layout: floorplan, scan
+  shift through its 8 chains, SLVT share, four-state reset.
 - Constraints by mode; synthesis, floorplan, placement, clock tree and
-  routing of both levels on designed floorplans, each with a GDS. The
-  partition's ECO round routes every net again from its guides and
-  met setup and hold on extraction (eco-3).
-- Whole sign-off runs at both levels, `runs/signoff.csv` recorded from them.
-  Partition (signoff-3): 25 checks pass; `ir` is its one miss. Top
-  (signoff-1): 24 checks pass, among them slack, clocks, DRC and gatesim;
-  routing, LVS, electrical, IR and levels fail, each listed below.
-- Own checks on the final layouts: floorplan and scan rules (both levels;
-  the top fails only its logic utilization), scan shift through all 40
-  chains of the top and the 8 of the partition, flat timing in `func` and
-  `shift` at both corners (pass), SLVT share (pass), four-state reset
-  simulation on the synthesized netlists (pass).
+  routing of both levels on designed floorplans, each with a GDS.
+- ECO stages: the partition's repair round (eco-4 routed clean from its
+  guides), the top's new repair round, and the kit update for both levels
+  with its kit script, banned-cell count and sign-off configurations
+  (`signoff/*_eco.toml`). The kit script bans 115 cells and was seen to fail
+  on 13 bad inputs; the banned count fails on the frozen partition (2,512
+  banned instances).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition: IR drop 0.669% against 0.6%.
-- Top: IR drop (VDD 2.55%, VSS 2.01% against 1.4%); 101 signal pins over
-  the slew limit at SS in the header pipeline, which the top has no ECO
-  round to repair; 5 router markers left by detailed routing, one a short
-  between the core clock's root net and VDD on M3, which the sign-off's
-  routing and LVS checks fail on (DRC passes); logic utilization 33.1%
-  against 52%, because the region is set by the west pins and the
-  partitions.
-- The top's levels check reads the partition's last verdict, FAIL, whose
-  slack check failed only on a pending row that no longer applied.
-- The partitions' clock pins arrive up to 48.6 ps late against the top's
-  register mean at the typical corner (finish-1); timing passes with it.
-- The top was routed against views of the partition's route-2 database,
-  before its ECO round. The abstract is the same; the timing views differ
-  by the ECO's 283 added cells, which flat timing reads.
-- `make signoff` has not been run end to end. Its stage times, at 8
-  threads on a shared machine: partition synthesis to clock tree 11
-  minutes, route stage 89 minutes, ECO round about 50 minutes at 6
-  threads, finish 3 minutes; top floorplan and placement 12 minutes,
-  clock tree 23 minutes, global route with its repair 23 minutes, detailed
-  route 119 minutes (10 passes), finish 5 minutes; partition sign-off 19
-  minutes at 6 cores, top sign-off 62 minutes at 12.
+- Top, from its last routed layout (finish-1, signoff-1): IR drop (VDD
+  2.55%, VSS 2.01% against 1.4%), 101 signal pins over the slew limit at SS
+  on the header bus drivers, 5 router markers with one short between the
+  core clock's root net and VDD, logic utilization 33.1% against 52%, and
+  the levels check. Their causes are found and the scripts changed (new
+  grid, port buffers placed across from their ports, a buffer per partition
+  pair on the header bus, clock root cells clear of the via stacks, trunks
+  laid from the final tap, hold repair kept off setup-critical nets, the
+  top's ECO round), but the top has not been routed with them. Judged at
+  global route (ref1 c, on the partition's tree views): 0 overflows (138
+  before), setup +71.6 ps, hold +10.3 ps, no slew miss, partition clock
+  pins within 20 ps of the register mean at SS. Only one of the three
+  utilization attempts has been made (util1: 47.7% placed, missed at the
+  clock tree).
+- The kit-update ECO has not yet produced a signed-off layout at either
+  level, and the hand-off views and release 1.0 are not built.
+- `make signoff` has not been run end to end. Stage times of the
+  partition's fourth build at 7 or 8 threads on a shared machine: floorplan
+  to clock tree 5 minutes, route stage 93 minutes, ECO round 57 minutes,
+  finish 3 minutes, whole sign-off 15 minutes at 8 cores. Top, from the
+  previous build: floorplan and placement 12 minutes, clock tree 23 minutes
+  (35 minutes at 3 threads with the new hold repair, ref1 c), global route
+  with its repair 23 minutes, detailed route 119 minutes (10 passes), finish
+  5 minutes, whole sign-off 62 minutes at 12 cores.
 
-Not signed off: no level has a SIGNOFF PASS yet.
+Signed off: the partition `pdu_group` (SIGNOFF PASS, signoff-4). The top
+`dupion_pdu` is not signed off.
 
 ## Tools
 
@@ -109,8 +116,8 @@ the four-state reset check, `signoff run --only lock,design,bench,mutants,covera
 at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
 prints one line per step and ends with `ci: N passed, N failed`. In a
-clean clone of commit 048aa4e with an empty HOME it passed 9 of 9 in 14
-minutes, on a machine busy with the top's sign-off run.
+clean clone of commit e89103b with an empty HOME it passed 9 of 9 in 13
+minutes, on a machine busy with other runs.
 
 Other targets:
 

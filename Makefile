@@ -8,6 +8,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+# The stage scripts find the platform through the environment.
+export FLOW_HOME
 -include flow/pdu_group/stages.mk
 -include flow/dupion_pdu/stages.mk
 -include murphi/model.mk

@@ -25,8 +25,8 @@ export FLOW_HOME
 
 # Function of both levels: lock, design, testbench and mutants
 bench:
-	signoff run signoff/pdu_group.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/pdu_group.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-pdu_group
+	signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function-dupion_pdu
 
 test:
 	scripts/ci_test.sh

@@ -27,22 +27,26 @@ step() {
 step model-self-test python3 model/pdu_model.py --self-test
 step xcheck-rtl make xcheck-rtl
 
-# Function of both levels, in the background while the flow runs
-( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants,coverage > build/ci/function-pdu_group.log 2>&1
+# Function of both levels, in the background while the flow runs. Each run
+# has a folder of its own, because a run empties its folder and the early
+# runs below go on at the same time.
+( signoff run signoff/pdu_group.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/function-pdu_group > build/ci/function-pdu_group.log 2>&1
   echo $? > build/ci/function-pdu_group.rc
-  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants,coverage > build/ci/function-dupion_pdu.log 2>&1
+  signoff run signoff/dupion_pdu.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/function-dupion_pdu > build/ci/function-dupion_pdu.log 2>&1
   echo $? > build/ci/function-dupion_pdu.rc ) &
 bench_job=$!
 
 # Partition flow through global placement, then its early sign-off and the
 # floorplan and scan check on the placed database
 step flow-pdu_group make gpl-pdu_group
-step early-pdu_group signoff run signoff/pdu_group.toml --early build/pdu_group/3_1_gpl.odb
+step early-pdu_group signoff run signoff/pdu_group.toml --early build/pdu_group/3_1_gpl.odb --out build/signoff/early-pdu_group
 step floorplan-pdu_group make check-floorplan-pdu_group CHECK_DB=build/pdu_group/3_1_gpl.odb
 
 # Top synthesis and its early sign-off on the netlist
 step synth-dupion_pdu make synth-dupion_pdu
-step early-dupion_pdu signoff run signoff/dupion_pdu.toml --early build/dupion_pdu/1_synth.v
+step early-dupion_pdu signoff run signoff/dupion_pdu.toml --early build/dupion_pdu/1_synth.v --out build/signoff/early-dupion_pdu
 
 wait "$bench_job"
 for level in pdu_group dupion_pdu; do

@@ -359,3 +359,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - 54,371 cells after the tree, 12.5% SLVT
      - dupion_pdu/closure_trials.rst
+   * - util2
+     - dupion_pdu
+     - utilization attempt 2: util1's placement, tree built obstruction-aware over the rowless core; stopped during balancing
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ungated insertion delay 694.3 ps at SS (util1 370.8)
+     - dupion_pdu/closure_trials.rst

@@ -188,7 +188,16 @@ needed far more hold delay: before repair the worst hold at SS was -248.7
 at -266.5. The tree builder places its buffers by geometry, and in util1 the
 strip's upper part and the middle of the east gap had no rows for them; the
 cause was not traced further in this round. The attempt missed and was
-reverted (commit a1856d9). Attempts 2 and 3 are still to be made.
+reverted (commit a1856d9).
+
+Attempt 2 (util2) kept util1's placement and built the tree with the
+rowless core blocked and the builder's ``-obstruction_aware`` option, so
+that its buffers would stay on rows. The tree came out far slower: the
+ungated registers' mean insertion delay was 694.3 ps at SS, against 370.8 ps
+in util1 and 386.7 ps in ref1, and the root's first net already arrived at
+227.5 ps. The run was stopped during the partition trunks' balancing, before
+any repair, so it has no slack figures; it was a scratch change to the
+clock script and was not committed. Attempt 3 is still to be made.
 
 Port buffers
 ------------

@@ -38,7 +38,7 @@ estimate.
 | Header latency | at most 13 cycles | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | bench `test=latency` |
 | Utilization, partition | 52% | 53.65% routed | signoff-4, floorplan check |
-| Utilization, top logic | 52% | 33.1% routed; attempt 1 reached 47.7% placed and missed at the clock tree (open) | floorplan check on finish-1, util1 |
+| Utilization, top logic | 52% | 33.1% routed; attempt 1 reached 47.7% placed and missed at the clock tree, attempt 2 missed there too (open) | floorplan check on finish-1, util1, util2 |
 | Channels between partitions | at most 12 um | 11.93 um | floorplan check on the new top floorplan |
 | SLVT share | at most 32% per level | 16.1% partition, 13.0% top | SLVT script on the partition's final and finish-1 |
 | Static IR drop | 0.6% partition, 1.4% top | partition VDD 0.227%, VSS 0.232%; top VDD 2.55%, VSS 2.01% (open; new grid 0.94% and 0.99% in a scratch solve, not routed) | signoff-4, top signoff-1 |
@@ -85,9 +85,10 @@ Open, each listed in `signoff/pending` with its figure:
   top's ECO round), but the top has not been routed with them. Judged at
   global route (ref1 c, on the partition's tree views): 0 overflows (138
   before), setup +71.6 ps, hold +10.3 ps, no slew miss, partition clock
-  pins within 20 ps of the register mean at SS. Only one of the three
-  utilization attempts has been made (util1: 47.7% placed, missed at the
-  clock tree).
+  pins within 20 ps of the register mean at SS. Two of the three
+  utilization attempts have been made and missed (util1: 47.7% placed,
+  setup -266.5 ps after the clock tree; util2, the same region with an
+  obstruction-aware tree: insertion delay 694 ps against 371, stopped).
 - The kit-update ECO has not yet produced a signed-off layout at either
   level, and the hand-off views and release 1.0 are not built.
 - `make signoff` has not been run end to end. Stage times of the

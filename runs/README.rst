@@ -369,3 +369,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - ungated insertion delay 694.3 ps at SS (util1 370.8)
      - dupion_pdu/closure_trials.rst
+   * - kit-eco-1
+     - pdu_group
+     - kit-update ECO from signoff-4's layout: 2,512 banned cells swapped, repair at +10% C, full reroute (3,140 s at 8 threads), finish
+     - +10.45 (extracted, raised C)
+     - 0
+     - +7.20
+     - --
+     - 0
+     - 0 banned instances; macros unmoved
+     - pdu_group/kit_eco_1.rst

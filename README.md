@@ -89,8 +89,12 @@ Open, each listed in `signoff/pending` with its figure:
   utilization attempts have been made and missed (util1: 47.7% placed,
   setup -266.5 ps after the clock tree; util2, the same region with an
   obstruction-aware tree: insertion delay 694 ps against 371, stopped).
-- The kit-update ECO has not yet produced a signed-off layout at either
-  level, and the hand-off views and release 1.0 are not built.
+- Kit-update ECO: the partition's round ran from its signed-off layout
+  (kit-eco-1): 2,512 banned instances swapped to 0, routed clean, setup
+  +10.45 ps and hold +7.20 ps at the raised capacitance, macros unmoved.
+  Its sign-off (`signoff/pdu_group_eco.toml`) has not run, and the top's
+  round waits for the top's rebuild. The hand-off views and release 1.0 are
+  not built.
 - `make signoff` has not been run end to end. Stage times of the
   partition's fourth build at 7 or 8 threads on a shared machine: floorplan
   to clock tree 5 minutes, route stage 93 minutes, ECO round 57 minutes,

@@ -1,7 +1,9 @@
 # Dupion-PDU build
 #
 # make test       what CI runs (README: Testing)
-# make signoff    every level from RTL to GDS, then the sign-off runs
+# make signoff    every level from RTL to GDS, then the sign-off runs, and the
+#                 kit update's ECO of both levels with its sign-off runs
+# make handoff    hand-off views of both levels, frozen and kit update
 # make model      protocol model checks (outside CI)
 
 SHELL := /bin/bash
@@ -17,6 +19,7 @@ export FLOW_HOME
 -include flow/pdu_group/backend.mk
 -include flow/dupion_pdu/backend.mk
 -include flow/eco.mk
+-include flow/release.mk
 -include tests/scan/scan.mk
 -include tests/flat/flat.mk
 -include tests/targets/targets.mk
@@ -35,7 +38,13 @@ test:
 # The partition is finished first, in a make of its own, so that the top is
 # built against views of the finished partition: in a single make from a
 # clean checkout the view stage would be chosen before 6_final.odb exists.
+#
+# The kit update starts from the frozen final databases whatever their
+# sign-off said, so a frozen miss is reported at the end.
 signoff:
 	$(MAKE) finish-pdu_group
 	$(MAKE) finish-dupion_pdu PARTITION_VIEW_STAGE=6_final
-	PARTITION_VIEW_STAGE=6_final scripts/signoff_all.sh
+	status=0; \
+	PARTITION_VIEW_STAGE=6_final scripts/signoff_all.sh || status=1; \
+	$(MAKE) signoff-eco PARTITION_VIEW_STAGE=6_final || status=1; \
+	exit $$status

@@ -22,6 +22,13 @@ phase-aligned. Skew between the two roots at the block's pins is part of the
 35 ps setup and 8 ps hold uncertainty. In scan shift both pins carry the
 100 MHz tester clock.
 
+``axi_clk`` enters the block as a port of its own. The block never divides
+``clk`` itself, so the divided clock seen at the boundary is the one that
+the controller delivers. The hand-off SDC defines it as a generated clock
+of ``clk`` with ``-divide_by 2`` at the ``axi_clk`` port, and every
+``s_axil_`` port is timed on it. A chip-level SDC must define it the same
+way, at the controller's divider, so that the two clocks stay related.
+
 Resets
 ------
 
@@ -47,30 +54,108 @@ are still written to the cluster during the reclaim, so the cluster must not
 be reset before the bit reads 0, and it must not release any thread from
 before its reset once it is enabled again.
 
-Pins
-----
+Port budgets
+------------
+
+Each budget is the part of the period that lies outside the block, counted
+from the mean clock arrival at the block's registers. Minimum delays are
+0 ps. Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and
+outputs with a 10 fF load.
+
+=========================  =========  =========  ==============  ==========
+Ports                      Direction  Clock      ``func`` delay  ``shift``
+=========================  =========  =========  ==============  ==========
+``rx_*``                   in         core_clk   530 ps          4000 ps
+``rx_tready``              out        core_clk   530 ps          4000 ps
+``body_*``                 out        core_clk   470 ps          4000 ps
+``body_tready``            in         core_clk   470 ps          4000 ps
+``cw_*``                   out        core_clk   640 ps          4000 ps
+``cr_*``                   in         core_clk   590 ps          4000 ps
+``s_axil_*``               in, out    axi_clk    940 ps          4000 ps
+``scan_en``, ``scan_*``    in, out    core_clk   588.24 ps       4000 ps
+=========================  =========  =========  ==============  ==========
+
+``body_tready``, ``s_axil_bready`` and ``s_axil_rready`` load their output
+registers straight from the pin, so their source must meet the input budget
+with no register of its own in between.
+
+Pins and abstracts
+------------------
 
 ====================  =======  ===============================================
 Interface             Side     Notes
 ====================  =======  ===============================================
-``rx_``, ``body_``    west     1,222 pins
+``rx_``, ``body_``    west     1,222 pins on M4 and M6
 ``cw_``, ``cr_``      north    clusters 0 to 15
 ``cw_``, ``cr_``      south    clusters 16 to 31
-``s_axil_``           east
-``scan_``             west
+``s_axil_``           east     between P1 and P3, y 172.5 to 178.3 um
+``scan_``, ``clk``    west
 ====================  =======  ===============================================
 
-Power
------
+The top is 369.414 x 310.77 um. Its signals route on M1 to M7 and its supply
+on M7 to M9, with the supply pins on M9. The partition ``pdu_group`` is
+176.688 x 111.24 um, routes M1 to M6 and has its supply pins on its M6
+straps. The top places it four times (``u_group0`` MX, ``u_group1`` R180,
+``u_group2`` R0, ``u_group3`` MY). Each abstract (LEF) obstructs every
+layer that its level uses and keeps the supply straps as pins.
 
-The block's grid reaches M9. The IR-drop figures assume a bump array of 50 um
-pitch on each rail, with each bump modelled as source points along the M9
-straps under a 16 um pad. A single source point per bump reads about twice
-the drop, so a package with smaller pads than that needs the analysis redone.
-The drop limit of 2% per rail is shared as 0.6% inside a partition and 1.4%
-at the top. SRAM power is counted at 3 mW per fakeram7_64x256 and 2 mW per
-fakeregfile_128x64, as estimates.
+Supply
+------
 
-The area at the top's southeast corner, 50 x 40 um, is kept free of cells and
-of M1 to M7 for the NPU's redundancy fuse bank. M8 and M9 power straps pass
-over it.
+The supply nets are ``VDD`` and ``VSS``, one domain at 0.63 V at the slow
+corner. The block's grid reaches M9. The IR-drop figures assume a bump
+array of 50 um pitch on each rail, with each bump modelled as source points
+along the M9 straps under a 16 um pad. A single source point per bump reads
+about twice the drop, so a package with smaller pads than that needs the
+analysis redone. The drop limit of 2% per rail is shared as 0.6% inside a
+partition and 1.4% at the top. SRAM power is counted at 3 mW per
+fakeram7_64x256 and 2 mW per fakeregfile_128x64, as estimates.
+
+Fuse keep-out
+-------------
+
+The area at the top's southeast corner, 50 x 40 um (x 319.414 to 369.414 um,
+y 0 to 40 um), is kept free of cells and of M1 to M7 for the NPU's
+redundancy fuse bank. M8 and M9 power straps pass over it.
+
+Scan
+----
+
+Every flop is a scan flop, and both levels declare their scan ports in the
+RTL. The top has 40 chains, each on its own port pair (``scan_in[k]`` to
+``scan_out[k]``), with ``scan_en`` common to all. Chains 0 to 31 run through
+the four partitions, eight each (``u_group0`` has 0 to 7, and so on), with
+572 or 573 flops. Chains 32 to 38 hold the top's own core-domain flops
+(1,000 or 1,001 each) and chain 39 its 272 AXI-domain flops, so no chain
+changes clock. The kit's scan flop has only an inverting output, so a chain
+of odd length shifts out inverted. During shift ``scan_en`` is high and both
+clock pins carry the tester's 100 MHz clock.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels, frozen and after the kit
+update, into one folder a build and level under ``build/handoff``
+(``frozen/pdu_group``, ``frozen/dupion_pdu``, ``eco/pdu_group``,
+``eco/dupion_pdu``). ``make handoff-frozen`` and ``make handoff-eco`` write
+one build. Each folder holds:
+
+===========  =================================  ==================================================
+View         Files                              Made from
+===========  =================================  ==================================================
+GDS          ``LEVEL.gds``                      the level's final layout, the partition merged in
+LEF          ``LEVEL.lef``                      abstract of the final database
+Liberty      ``LEVEL_SS.lib``, ``_TT``, ``_FF``  timing model in ``func``, one corner a session
+Netlist      ``LEVEL.v``                        the final netlist, without taps and fill
+SPEF         ``LEVEL_SS.spef``, ``_TT``, ``_FF``  one extraction of the final database
+SDC          ``LEVEL.func.sdc``, ``.shift.sdc``  each mode's constraints as read on the layout
+===========  =================================  ==================================================
+
+``MANIFEST`` lists every file with its size and sha256 and the commit that
+wrote it. The kit's extraction rules have one corner, so the three SPEF
+files are one extraction: with the kit's own rules for the frozen build and
+with M1 to M7 capacitance raised by 10% for the kit update. The top's
+Liberty is written against its own build's partition views. The SDC files
+resolve each port budget's reference pin, the register whose clock arrival
+is the mean at that level, so they hold only standard SDC.
+

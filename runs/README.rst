@@ -379,3 +379,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 0 banned instances; macros unmoved
      - pdu_group/kit_eco_1.rst
+   * - signoff-kit-1
+     - pdu_group
+     - whole sign-off of the kit ECO (signoff/pdu_group_eco.toml, raised C), SIGNOFF PASS, 29 checks
+     - +14.4
+     - 0
+     - +7.25
+     - --
+     - 0
+     - IR 0.239% / 0.246%, 44.3 mW
+     - pdu_group/kit_eco_1.rst

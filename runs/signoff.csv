@@ -30,3 +30,18 @@ pdu_group,setup_slack_ns,0.024825
 pdu_group,synth_cells,17867
 pdu_group,timed_endpoints,25100
 pdu_group,wire_length_um,292230
+pdu_group_eco,bench_header_latency_cycles,9
+pdu_group_eco,bench_packets_per_cycle,1
+pdu_group_eco,bench_release_latency_cycles,4
+pdu_group_eco,cell_area_um2,3382.09
+pdu_group_eco,core_area_um2,19037.5
+pdu_group_eco,die_area_um2,19654.8
+pdu_group_eco,excepted_endpoints,0
+pdu_group_eco,exceptions,2
+pdu_group_eco,hold_slack_ns,0.00725
+pdu_group_eco,period_ns,1.17647
+pdu_group_eco,power_mw,44.269
+pdu_group_eco,setup_slack_ns,0.014416
+pdu_group_eco,synth_cells,17867
+pdu_group_eco,timed_endpoints,25100
+pdu_group_eco,wire_length_um,291845

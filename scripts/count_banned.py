@@ -1,4 +1,4 @@
-# Instances of kit-update banned masters in a database. Run: openroad -python -exit scripts/count_banned.py --db DB --banned build/kit/banned_cells.txt
+# Instances of kit-update banned masters in a database. Run: openroad -python -exit scripts/count_banned.py --db DB --banned build/eco/kit/banned_cells.txt
 
 import argparse
 import sys

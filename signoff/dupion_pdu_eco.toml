@@ -12,20 +12,22 @@ name = "pdu_group"
 lef = "build/eco/pdu_group/views/pdu_group.lef"
 gds = "build/eco/pdu_group/6_final.gds"
 lib = { slow = "build/eco/pdu_group/views/pdu_group_slow.lib", fast = "build/eco/pdu_group/views/pdu_group_fast.lib", typical = "build/eco/pdu_group/views/pdu_group_typical.lib" }
+# the partition's own kit-update sign-off, which the levels check reads
+report = "build/signoff/pdu_group_eco/report.json"
 
 # The kit's Liberty, with the updated kit's extraction rules: M1 to M7
 # capacitance raised by 10% (scripts/kit_update.py)
 [[corner]]
 name = "SS"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns.rules"
 
 # Floorplan, pins and partition placement stay as frozen. Macro placement
 # is compared by scripts/compare_macros.py, since the ECO moves standard

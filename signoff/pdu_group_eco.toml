@@ -10,15 +10,15 @@ gds = "build/eco/pdu_group/6_final.gds"
 # capacitance raised by 10% (scripts/kit_update.py)
 [[corner]]
 name = "SS"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/eco/kit/rcx_patterns.rules"
 
 # Floorplan and pins stay as frozen. Macro placement is compared by
 # scripts/compare_macros.py, since the ECO moves standard cells.

@@ -32,6 +32,37 @@ Router markers              0                       0
 
 The hold repair did not reach its 12 ps margin (RSZ-0064 at 7.3 ps on
 ``g_queues[4].u_queue/entries[10][2]`` SI); hold is met. The round was
-finished (``build/eco/pdu_group/6_final.*``, GDS included). Not run yet:
-the kit views, the sign-off of ``signoff/pdu_group_eco.toml``, and the top's
-kit ECO, which waits for the top's frozen rebuild.
+finished (``build/eco/pdu_group/6_final.*``, GDS included).
+
+Sign-off
+--------
+
+The kit views were then written from the round's database
+(``make views-kit-pdu_group``, one corner a session), and
+``signoff run signoff/pdu_group_eco.toml -j 4 --record`` judged the finished
+layout with the raised extraction rules at SS, TT and FF (signoff-kit-1, 24
+minutes, commit of this record)::
+
+    PASS  frozen       4 of 4 items passed, 156 s
+    PASS  ir           2 of 2 items passed, 1258 s
+    SIGNOFF PASS pdu_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``[frozen]`` check counted 2,512 cells resized, 40 added, 0 removed and
+303 moved, with 0 changes to ports, pins, pin order and outline. The wire
+capacitance read 58.77 pF at SS, against 53.55 pF in the frozen build's
+signoff-4 on nearly the same wire length (291,845 and 292,230 um), so the
+raised rules were in use.
+
+==========================  ======================  ======================
+Figure (sign-off)           frozen, signoff-4       kit ECO, signoff-kit-1
+==========================  ======================  ======================
+Setup, func SS              +24.8                   +14.4
+Hold, func FF               +6.8                    +7.25
+IR drop VDD / VSS           0.227% / 0.232%         0.239% / 0.246%
+Clock slew at TT            31.9                    32.7
+Slew and capacitance        0 pins over             0 pins over
+Power (TT workload)         44.0 mW                 44.3 mW
+==========================  ======================  ======================
+
+Not run on the kit layout yet: the own checks (floorplan, scan shift, SLVT
+share) and flat timing with the top, which wait for the top's kit ECO.

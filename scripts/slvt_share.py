@@ -21,19 +21,14 @@ SEQUENTIAL_GROUP = re.compile(r"^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=float, default=32.0, help="highest SLVT share of a level's cells, percent")
-    parser.add_argument("--top", type=int, default=8, help="banned masters to list per level")
     parser.add_argument("databases", nargs="+")
     return parser.parse_args()
 
 
-def drive_value(text):
-    whole, _, fraction = text.partition("p")
-    return float(f"{whole or 0}.{fraction or 0}")
-
-
 # Kit SLVT cells
-# Drive and function come from the Liberty cell names (STEMxDRIVE), and a cell
-# is sequential when its Liberty group holds a flop, a latch or a clock gate.
+# A cell is sequential when its Liberty group holds a flop, a latch or a
+# clock gate. The kit update's banned cells are counted by count_banned.py
+# against the list that the kit script derives.
 def kit_slvt_cells():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -54,17 +49,7 @@ def kit_slvt_cells():
             match = CELL_NAME.match(name)
             if match is None or match.group("vt") != "SL":
                 raise RuntimeError(f"{path.name}: cell name {name} has no drive or is not SLVT")
-            cells[name] = {
-                "function": match.group("stem"),
-                "drive": drive_value(match.group("drive")),
-                "sequential": SEQUENTIAL_GROUP.search(text, start.end(), end) is not None,
-            }
-    smallest = {}
-    for cell in cells.values():
-        smallest[cell["function"]] = min(cell["drive"], smallest.get(cell["function"], cell["drive"]))
-    for cell in cells.values():
-        cell["x1"] = cell["drive"] == 1.0
-        cell["smallest"] = cell["drive"] == smallest[cell["function"]]
+            cells[name] = {"sequential": SEQUENTIAL_GROUP.search(text, start.end(), end) is not None}
     return cells
 
 
@@ -79,7 +64,6 @@ def level_figures(path, kit):
     block = chip.getBlock()
 
     counts = Counter()
-    banned = Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
@@ -96,18 +80,10 @@ def level_figures(path, kit):
             continue
         if name not in kit:
             raise RuntimeError(f"{path}: {name} is in no SLVT Liberty of the kit")
-        cell = kit[name]
-        counts["x1"] += cell["x1"]
-        counts["smallest"] += cell["smallest"]
-        counts["sequential"] += cell["sequential"]
-        if cell["x1"] or cell["smallest"]:
-            counts["small"] += 1
-        if cell["x1"] or cell["smallest"] or cell["sequential"]:
-            counts["banned"] += 1
-            banned[name] += 1
+        counts["sequential"] += kit[name]["sequential"]
     if counts["cells"] == 0:
         raise RuntimeError(f"{path}: no standard cell")
-    return block.getName(), counts, banned
+    return block.getName(), counts
 
 
 def main():
@@ -115,19 +91,14 @@ def main():
     kit = kit_slvt_cells()
     failed = []
     for path in args.databases:
-        level, counts, banned = level_figures(path, kit)
+        level, counts = level_figures(path, kit)
         share = 100.0 * counts["SLVT"] / counts["cells"]
         verdict = "pass" if share <= args.limit else "FAIL"
         print(f"{level} ({path})")
         print(f"  cells {counts['cells']} (taps, fill and decap left out): "
               f"SLVT {counts['SLVT']}, LVT {counts['LVT']}, RVT {counts['RVT']}")
         print(f"  slvt_share_pct {share:.2f} against at most {args.limit:g}: {verdict}")
-        print(f"  smallest-drive SLVT instances {counts['small']} "
-              f"(x1 {counts['x1']}, smallest drive of their function {counts['smallest']})")
         print(f"  SLVT sequential instances {counts['sequential']}")
-        print(f"  instances the kit update bans {counts['banned']}")
-        for name, count in banned.most_common(args.top):
-            print(f"    {name:28} {count}")
         if share > args.limit:
             failed.append(level)
     if failed:

@@ -64,5 +64,22 @@ Slew and capacitance        0 pins over             0 pins over
 Power (TT workload)         44.0 mW                 44.3 mW
 ==========================  ======================  ======================
 
-Not run on the kit layout yet: the own checks (floorplan, scan shift, SLVT
-share) and flat timing with the top, which wait for the top's kit ECO.
+The project's own checks then ran on the kit layout
+(``build/eco/pdu_group/6_final.odb``)::
+
+    check_floorplan pdu_group: PASS (0 problems)
+    scan_shift: group final: pass
+    slvt_share_pct 9.55 against at most 32: pass   (frozen build: 16.08)
+    SLVT sequential instances 0
+
+The SLVT script had also printed a count of "instances the kit update
+bans" by an older rule of its own (every x1 drive, 1,115 instances on the
+kit layout), which disagreed with the kit script's rule and with the
+banned count. That count was dropped from the SLVT script, and banned
+instances are counted only by ``scripts/count_banned.py`` against the kit
+script's list. The frozen partition has no SLVT sequential cell, since its
+flops and clock gates are LVT by design, so its banned instances are all of
+the smallest-drive kind.
+
+Not run on the kit layout yet: flat timing with the top, which waits for
+the top's kit ECO.

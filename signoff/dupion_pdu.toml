@@ -1,9 +1,13 @@
 include = ["signoff/dupion_pdu.limits.toml", "signoff/dupion_pdu.power.toml", "signoff/dupion_pdu.common.toml"]
 
+# The layout's folder, which a run may point elsewhere (-D layout=...)
+[vars]
+layout = "build/dupion_pdu"
+
 [files]
 synth = "build/dupion_pdu/1_synth.v"
-odb = "build/dupion_pdu/6_final.odb"
-gds = "build/dupion_pdu/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "pdu_group"

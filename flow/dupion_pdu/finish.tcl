@@ -33,7 +33,30 @@ foreach corner {slow fast typical} {
   }
 }
 read_db $out_dir/5_3_eco.odb
+
+# supply connection
+# global_connect skips don't-touch instances (ODB-0383), and the cluster
+# port buffers are don't-touch from placement on, so 8,576 of them reached
+# the route stage with no supply net. Nothing is repaired from here on, so
+# every mark is cleared before the connection.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are on no net after global_connect"
+}
 
 # database, DEF and netlist
 # They are written before extraction, which drops the router's patches.

@@ -389,3 +389,43 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - IR 0.239% / 0.246%, 44.3 mW
      - pdu_group/kit_eco_1.rst
+   * - route-5
+     - dupion_pdu
+     - second build on the partition's final views, through the route stage (make, 8 threads); make stopped before the ECO round
+     - +61.12 (global route, repaired)
+     - 0
+     - +11.79
+     - 0
+     - 6 (all M3 against the supply)
+     - 54,407 cells after the tree, 12.5% SLVT
+     - dupion_pdu/second_build.rst
+   * - eco-trial-5
+     - dupion_pdu
+     - top ECO round on a copy of route-5, stopped after legalization (ECO_STOP_BEFORE_ROUTE)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 208 hold cells and 17 slew buffers, 449 nets changed
+     - dupion_pdu/second_build.rst
+   * - finish-2
+     - dupion_pdu
+     - route-5 finished in a scratch folder by the committed finishing script, supply of don't-touch cells connected
+     - +59.17 (extracted)
+     - 0
+     - +5.58
+     - --
+     - 6
+     - 54,916 cells, logic region 34.41%
+     - dupion_pdu/second_build.rst
+   * - flat-2
+     - both
+     - flat timing of finish-2 with the partition's final netlist and SPEF, func and shift at slow and fast
+     - +59.2
+     - 0
+     - +5.6
+     - --
+     - --
+     - 0 unannotated nets
+     - dupion_pdu/second_build.rst

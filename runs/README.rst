@@ -429,3 +429,23 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - 0 unannotated nets
      - dupion_pdu/second_build.rst
+   * - util3
+     - dupion_pdu
+     - utilization attempt 3 (scratch): rows kept everywhere, the top's logic held in an inclusive region sized for 52%; trials a and b differ in tree settings
+     - +75.64 (trial a, global route, repaired)
+     - 0
+     - +1.47
+     - --
+     - --
+     - region 47.5% placed; register clock slew 86.4 ps (a), 72.5 ps (b) at slow
+     - dupion_pdu/closure_trials.rst
+   * - signoff-2
+     - dupion_pdu
+     - whole sign-off of finish-2: 24 checks pass; routing and LVS open (6 markers); IR, electrical, levels passed but for their stale pending rows
+     - +59.2
+     - 0
+     - +5.6
+     - --
+     - 6
+     - IR 0.94% / 0.82%, 226.5 mW
+     - dupion_pdu/second_build.rst

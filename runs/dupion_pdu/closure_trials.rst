@@ -197,7 +197,44 @@ ungated registers' mean insertion delay was 694.3 ps at SS, against 370.8 ps
 in util1 and 386.7 ps in ref1, and the root's first net already arrived at
 227.5 ps. The run was stopped during the partition trunks' balancing, before
 any repair, so it has no slack figures; it was a scratch change to the
-clock script and was not committed. Attempt 3 is still to be made.
+clock script and was not committed. Attempt 3 follows.
+
+Top logic utilization, attempt 3
+--------------------------------
+
+Attempt 3 (util3, a scratch change to the floorplan, place and floorplan
+check scripts, not committed) kept the rows everywhere, so that the tree,
+the partition trunks, the header bus tree and the repair buffers could go
+anywhere, and held only the top's synthesized logic in a placement region
+(an inclusive dbRegion and its group) along the data flow, sized for 52%
+after growth: a strip from the west pins to the hub, the west column, the
+hub and a corner for ``u_regs``. It ran on the partition's final views at
+3 threads. The floorplan check measured the region and the rest of the
+spine apart::
+
+    region  area_um2    14579.2 used_um2    6924.7 utilization  47.5%
+    spine   area_um2     7552.9 used_um2      70.4 utilization   0.9%
+    synthesized_cells_outside_region 51 (6.8 um2)
+
+The tree then came out with slow register clock edges, because the
+registers of the strip sit densely under few leaf buffers:
+
+===========  ===============  =================  ================  ==================
+Trial        Region, placed   Reg. clock slew    Arrival spread    GRT setup / hold
+===========  ===============  =================  ================  ==================
+route-5      31.7% (no region) 43.4 slow, 26.7 fast  43.9 slow     +61.36 / +3.25
+util3 a      47.5%            86.4 slow, 79.7 fast  75.5 slow      +75.64 / +1.47
+util3 b      as a             72.5 slow, 65.4 fast  61.7 slow      not reached
+===========  ===============  =================  ================  ==================
+
+Trial b changed only the tree's settings. Both trials' register clock slew
+is over the 60 ps that sign-off allows at the typical corner (the slow and
+fast figures bracket it), and the region stood at 47.5% before the tree,
+short of 52%. Timing held up: after the tree trial a read setup +125.7 and
+hold -1.5 at fast, and at global route, repaired, +75.6 and +1.5. Attempt 3
+has not been concluded. Its global route of trial b, the region's figure
+after the tree and the typical-corner slew were not measured in this
+round, so it is counted as a miss for now with the figures above.
 
 Port buffers
 ------------

@@ -71,6 +71,14 @@ y 162 to 164 um. The clock root's short beside the ``clk`` pin that drt-3
 had is gone. The other kind, signal wires against the supply via stacks on
 M3, is what drt-3's 5 markers were too.
 
+The top's core grid joins the M2 rails straight to the M7 straps, so each
+rail of a strap's net (every 0.54 um) carries a V2 to V6 stack under the
+strap, with pads on M3 to M6, and M3 is the first vertical routing layer.
+The markers sit beside such pads. Whether the global router's capacity
+allows for them was not checked. A fix to try is an M3 blockage over each
+strap's footprint during global routing, so that the guides keep M3 wires
+out of those columns. It has not been run.
+
 An incremental repair was tried on a scratch copy: the wires of the 3
 marker nets that still had one were removed and the router run again on
 the read-back database. It stopped after 27 minutes with DRT-1231 on an

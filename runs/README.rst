@@ -431,13 +431,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - dupion_pdu/second_build.rst
    * - util3
      - dupion_pdu
-     - utilization attempt 3 (scratch): rows kept everywhere, the top's logic held in an inclusive region sized for 52%; trials a and b differ in tree settings
-     - +75.64 (trial a, global route, repaired)
+     - utilization attempt 3 (scratch): rows kept everywhere, the top's logic placed in a region sized for 52% with the rest of the spine blocked during global placement; trial a with a corner for u_regs, b with an arm to the east pins
+     - +97.5 (trial b, global route, repaired)
      - 0
-     - +1.47
+     - +12.0
      - --
      - --
-     - region 47.5% placed; register clock slew 86.4 ps (a), 72.5 ps (b) at slow
+     - region 51.17% at global route (b); register clock slew 105.4 ps at SS (b)
      - dupion_pdu/closure_trials.rst
    * - signoff-2
      - dupion_pdu

@@ -202,39 +202,142 @@ clock script and was not committed. Attempt 3 follows.
 Top logic utilization, attempt 3
 --------------------------------
 
-Attempt 3 (util3, a scratch change to the floorplan, place and floorplan
-check scripts, not committed) kept the rows everywhere, so that the tree,
-the partition trunks, the header bus tree and the repair buffers could go
-anywhere, and held only the top's synthesized logic in a placement region
-(an inclusive dbRegion and its group) along the data flow, sized for 52%
-after growth: a strip from the west pins to the hub, the west column, the
-hub and a corner for ``u_regs``. It ran on the partition's final views at
-3 threads. The floorplan check measured the region and the rest of the
-spine apart::
+Attempt 3 (util3) keeps rows over the whole spine and places only the top's
+synthesized logic in a region along the data flow: an 8 um column at the
+west pins, a strip from there to the hub holding the sequence table, the
+hub between the four ``hb_`` pin groups, the gap east of it up to P1's
+``hb_`` pins, and an arm from the gap's east end to the east pins for
+``u_regs``. The region is sized for 52% at global route. Its rows take the
+synthesized cells with the 13% growth that ref1 c showed from the netlist to
+global route, the west and east port buffers, and the taps' share. The
+register files count as area and as used area, as in the floorplan check.
+The global placer runs with the rest of the spine blocked, as util1's did
+over its rowless core, and the region stays in the database for the check::
 
-    region  area_um2    14579.2 used_um2    6924.7 utilization  47.5%
-    spine   area_um2     7552.9 used_um2      70.4 utilization   0.9%
-    synthesized_cells_outside_region 51 (6.8 um2)
+    region_rows_um2 13453.1
+    strip_height_um 55.35
+    box 242.379 169.560 368.334 180.630
+    global placement: 8 blockages outside the logic region
 
-The tree then came out with slow register clock edges, because the
-registers of the strip sit densely under few leaf buffers:
+The proposed INCLUSIVE region with the logic as its group could not be
+used, because the detailed placer fences a region of either type both ways.
+On ref1's placement, 200 members of a 30 by 30 um region moved into it and
+all 2,147 other cells in it moved out, INCLUSIVE and EXCLUSIVE alike. So
+every clock, repair and hold buffer would have been pushed out of the
+logic. With the 36,578 synthesized cells as the group, legalization ran for
+over seven minutes and left two placer buffers at the hub's east edge over
+P3's halo unplaced (DPL-0036). With those joined to the group as well, it
+stopped on a member in the strip (DPL-0017). Without a group it took 5 s
+with no failure. The region therefore has no group. The logic is held where
+the global placement put it, because the later stages only legalize, and
+the cells that end up outside it are counted at each stage.
 
-===========  ===============  =================  ================  ==================
-Trial        Region, placed   Reg. clock slew    Arrival spread    GRT setup / hold
-===========  ===============  =================  ================  ==================
-route-5      31.7% (no region) 43.4 slow, 26.7 fast  43.9 slow     +61.36 / +3.25
-util3 a      47.5%            86.4 slow, 79.7 fast  75.5 slow      +75.64 / +1.47
-util3 b      as a             72.5 slow, 65.4 fast  61.7 slow      not reached
-===========  ===============  =================  ================  ==================
+Two trials on the way shaped the scripts. At a density of 0.55 the placer
+pushed 96 ingress cells over P0 into the north band, which the band's fence
+then evicted beyond the legalizer's reach (DPL-0036, 60 cells), so the
+region takes util1's 0.62. The first full run (util3 a) had a full-height
+corner at the east pins instead of the arm, like util1. It met 52% and
+timing, but ``u_regs`` split between the corner and the gap's east end.
+Leaf clock nets across the 86 um between them spanned up to 123 um, and the
+registers' clock slew read 86.4 ps at SS after the tree::
 
-Trial b changed only the tree's settings. Both trials' register clock slew
-is over the 60 ps that sign-off allows at the typical corner (the slow and
-fast figures bracket it), and the region stood at 47.5% before the tree,
-short of 52%. Timing held up: after the tree trial a read setup +125.7 and
-hold -1.5 at fast, and at global route, repaired, +75.6 and +1.5. Attempt 3
-has not been concluded. Its global route of trial b, the region's figure
-after the tree and the typical-corner slew were not measured in this
-round, so it is counted as a miss for now with the figures above.
+    corner     min_ps  mean_ps   max_ps spread_ps port_off_ps reg_slew_ps tree_slew_ps
+    slow        426.3    460.4    501.8     75.5       21.9       86.4      130.0  clkbuf_leaf_207_clk_regs/A
+
+The arm (util3 b) keeps ``u_regs`` continuous. Both were judged against a
+run of the committed flow on the same finished partition views (ref2), since
+ref1 c used the partition's ``4_cts`` views.
+
+In util3 b the region reached 51.17% at global route, and the floorplan
+check passes on that database. The rest of the spine, 7,555 um2 of rows, holds 13 um2 of
+cells besides its taps. At placement the region is at 47.5%, so the check
+fails on ``3_place`` by design of the sizing::
+
+    util3 b, 5_1_grt
+      region: 7459.4 of 14576.7 um2, 51.17%
+      spine: 72.5 of 7555.4 um2, 0.96%
+    check_floorplan dupion_pdu: PASS (0 problems)
+
+Cells of the top outside the region and the bands at global route, taps
+excluded:
+
+=============  ============  ============
+Kind           util3 a       util3 b
+=============  ============  ============
+synthesized    52, 6.9       6, 0.7
+clock tree     27, 4.4       6, 1.4
+trunks         11, 2.4       8, 1.0
+hold buffers   76, 7.6       80, 8.1
+repair         68, 10.4      4, 0.4
+other          16, 1.2       18, 1.3
+=============  ============  ============
+
+Counts are cells and um2. The other cells are port buffers and scan
+buffers.
+
+Timing and routing met. util3 b read setup +131.9 ps after the tree and
++97.5 ps after the global-route repair, against +95.0 and +61.1 in ref2.
+Hold before repair was -80.8 ps at SS, against -75.2 in ref2 and -248.7 in
+util1. Each of the three global routes had 0 overflow, with 6% less wire
+than ref2::
+
+    global route, design rules, round 1, scan_en free: {slow hold 18.25} {fast hold 12.01}
+    global route, round 1: design rule violations slew 0 capacitance 0 fanout 0
+    Total          4956994       1030420           20.79%             0 /  0 /  0
+
+==================  ==========  ==========  ==========  ==========
+Figure              ref1 c      ref2        util3 a     util3 b
+==================  ==========  ==========  ==========  ==========
+Logic rows (um2)    22,132.1    22,132.1    14,579.2    14,576.7
+Placement           31.7%       31.7%       47.5%       47.5%
+After the tree      34.1%       34.1%       51.1%       50.7%
+Global route        34.4%       34.4%       51.9%       51.2%
+Placement setup     +104.8      +102.1      +159.1      +190.4
+Tree hold, before   -69.9       -75.2       -84.7       -80.8
+Tree setup          +104.1      +95.0       +125.7      +131.9
+Tree hold           +8.7        +6.4        -1.5        +4.3
+GRT setup, first    +114.3      +63.1       +19.2       +87.6
+GRT setup           +71.6       +61.1       +75.4       +97.5
+GRT hold            +10.3       +11.8       +12.0       +12.0
+Overflow            0           0           0           0
+Hold buffers        4,053       4,179       4,812       3,875
+Insertion delay     386.7       385.8       361.2       340.4
+Clock slew, tree    49.0        43.4        86.4        72.5
+Clock slew, GRT     56.8        50.5        102.1       105.4
+Clock spread, GRT   45.5        51.9        90.1        70.4
+==================  ==========  ==========  ==========  ==========
+
+Utilization is over the logic rows, which are the whole spine for ref1 c
+and ref2 and the region for util3. Times are in ps at SS, hold is the worst
+of SS and FF. Insertion delay is the ungated registers' mean straight after
+the tree is built. Clock slew and skew are the register clock pins' worst
+slew and their latency spread from the stage's clock tree report.
+
+The clock tree is the cost. The register clock slew at global route is
+about twice ref2's in both trials, and the latency spread is 36% wider in
+util3 b. From the stage's clock tree report at global route, util3 b and
+then ref2::
+
+    corner     min_ps  mean_ps   max_ps spread_ps port_off_ps reg_slew_ps tree_slew_ps
+    slow        463.3    490.9    533.7     70.4       29.6      105.4      120.1  u_header/u_tagger/g_ram[2].u_ram/clkbuf_sram_313829/A
+    slow        486.9    507.4    538.8     51.9       28.2       50.5      123.5  wire14102/A
+
+In util3 b the worst pins are on an ``axi_clk`` leaf net of 13 registers
+that spans 138 um of the arm. In ref2 all 272 ``axi_clk`` registers lie
+east of x 300 um, near the east pins. In both util3 trials 99 of them lie
+at the gap's east end, at least 40 um from the rest. The sign-off target is
+60 ps at the typical corner, and util3 b's fast corner already reads
+100.3 ps.
+
+Attempt 3 meets 52% at global route with timing and routing met, but its
+register clock slew would miss sign-off unless the ``axi_clk`` registers
+are kept together or the tree stage splits that leaf. Neither was tried.
+The typical corner, detailed routing, fill and the ECO stage were not run,
+and the filler placement and the ECO's legalization have not been
+checked against a groupless region.
+
+The attempt's scripts are a scratch change (placement, settings and the
+floorplan check) and were not committed.
 
 Port buffers
 ------------

@@ -40,7 +40,7 @@ rests on the kit's typical-only SRAM models and is an estimate.
 | Header latency | at most 13 cycles | 9 | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | 4 | bench `test=latency` |
 | Utilization, partition | 52% | 53.65% routed | same floorplan | signoff-4, floorplan check |
-| Utilization, top logic | 52% | 34.41% routed (open; attempts 1 and 2 missed, attempt 3 reached 47.5% placed) | not run | floorplan check on finish-2, util1, util2, util3 |
+| Utilization, top logic | 52% | 34.41% routed (open; attempts 1 and 2 missed, attempt 3 reached 51.2% at global route with clock slew over the limit) | not run | floorplan check on finish-2, util1, util2, util3 |
 | Channels between partitions | at most 12 um | 11.93 um | same floorplan | floorplan check on finish-2 |
 | SLVT share | at most 32% per level | 16.1% partition, 12.4% top | 9.6% partition | SLVT script on the final layouts |
 | Static IR drop | 0.6% partition, 1.4% top | partition 0.227% / 0.232%; top 0.94% / 0.82% | partition 0.239% / 0.246% | signoff-4, signoff-2; signoff-kit-1 |
@@ -92,10 +92,11 @@ Open, each listed in `signoff/pending` with its figure:
   reroute takes about 2.5 hours. finish-2 is the route stage's layout
   without it, so the top's hold margin for the kit update is 5.6 ps.
 - Top logic utilization 34.41% against 52%: attempts 1 and 2 missed.
-  Attempt 3 (logic held in an inclusive region, rows kept everywhere)
-  reached 47.5% placed with timing met at global route, but its tree's
-  register clock slew was 72.5 to 86.4 ps at slow against 60 ps at
-  typical; it is not concluded (`runs/dupion_pdu/closure_trials.rst`).
+  Attempt 3 (rows kept everywhere, logic placed in a 52%-sized region)
+  reached 51.17% at global route with timing and routing met, but its
+  register clock slew read 105 ps at SS and 100 ps at FF against 60 ps at
+  typical, so it was not taken into the flow
+  (`runs/dupion_pdu/closure_trials.rst`).
 - Top's kit-update ECO, its sign-off and the top's hand-off views: not run,
   since they start from the top's frozen final database, which has not
   been built by make through its ECO round.

@@ -109,7 +109,11 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
 # the route stage, and listed by the sign-off's routing check.
 set all_nets [routed_nets]
 puts "full detailed route: wires removed from [destroy_wires $all_nets] of [llength $all_nets] nets"
-set markers [detailed_route_with_retry $report.drc.rpt [list -droute_end_iter $route_passes]]
+# The route stage stops after $route_passes passes, and route-5 ended there
+# with 6 markers while the count was still falling (12, 7, 6 in its last
+# three passes, 16 s each). This route is the level's last, so the router
+# gets twice the passes, and it stops by itself at 0.
+set markers [detailed_route_with_retry $report.drc.rpt [list -droute_end_iter [expr {2 * $route_passes}]]]
 if {$markers > 0} {
   puts "WARNING: $markers router violations left, see $report.drc.rpt"
 }

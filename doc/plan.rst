@@ -33,27 +33,30 @@ register file.
 
 The planned size was about 105,000 placed cells: 22,000 in the partition and
 17,000 of the top's own. Placed and routed, the design has 4 x 24,164 +
-52,276 = 148,932 cells, taps and fill not counted. The queue depth stays at
+55,141 = 151,797 cells, taps and fill not counted. The queue depth stays at
 16, for the reason the run record First synthesis and the queue depth gives:
 entries beyond 16 can never be used, since a cluster has 16 threads. The
 difference is in cells that the estimate left out, chiefly the top's port
-buffers and the hold buffers of the scan shift paths. The corrected planned size of each level is this.
+buffers, the header bus buffers and the hold buffers of the scan shift
+paths. The corrected planned size of each level is this.
 
 =================================  ==============  ======================
 Cells (taps and fill excluded)     pdu_group       dupion_pdu
 =================================  ==============  ======================
-Synthesized logic and flops        17,010          36,739
+Synthesized logic and flops        16,881          36,589
 Port buffers                       2,856           9,961
-Hold buffers                       2,530           3,651
-Repair and scan buffers            1,575           1,544
-Clock tree buffers                 193             381
-Total                              24,164          52,276
+Header bus buffers                 --              1,294
+Hold buffers                       2,529           4,387
+Repair and scan buffers            1,577           2,360
+Clock tree buffers                 321             550
+Total                              24,164          55,141
 Taps and endcaps, besides          2,254           4,923
 =================================  ==============  ======================
 
-The partition's figures are from its fourth build (eco-4), the top's from
-finish-1. The top's next build adds 1,294 header-bus buffers (see the
-floorplan document, Placement and utilization).
+The figures are from ``scripts/cell_breakdown.py`` on the final layouts:
+the partition's fourth build (eco-4) and the top's make-built final
+(finish-3). The script sorts cells by the names that the flow's stages give
+them, and a cell with a netlist name counts as synthesized.
 
 Pipeline
 --------

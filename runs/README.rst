@@ -449,3 +449,63 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 6
      - IR 0.94% / 0.82%, 226.5 mW
      - dupion_pdu/second_build.rst
+   * - eco-5
+     - dupion_pdu
+     - ECO round on route-5 by make (10 threads): 17 slew buffers and 208 hold cells, every net routed again from the guides in 20 passes
+     - +67.05 (extracted)
+     - 0
+     - +8.22
+     - --
+     - 3 (all M3 against supply via stacks)
+     - 55,141 cells
+     - dupion_pdu/eco_round.rst
+   * - kit-trial-5
+     - dupion_pdu
+     - kit-update ECO script on a copy of finish-2, stopped after legalization (ECO_STOP_BEFORE_ROUTE)
+     - +74.52 (raised C, new nets unwired)
+     - 0
+     - +12.00
+     - 0 (changed nets)
+     - --
+     - 4,312 banned instances swapped, 4,537 cells changed
+     - dupion_pdu/eco_round.rst
+   * - finish-3
+     - dupion_pdu
+     - eco-5 finished by make: supply, GDS with the partition's merged, extraction
+     - +67.05
+     - 0
+     - +8.22
+     - --
+     - 3
+     - 55,141 cells, 12.35% SLVT, logic region 34.48%
+     - dupion_pdu/eco_round.rst
+   * - signoff-3
+     - dupion_pdu
+     - whole sign-off of finish-3 (10 cores, 62 min): SIGNOFF OPEN, 27 checks pass; routing and LVS open on the 3 markers
+     - +67.1
+     - 0
+     - +8.2
+     - --
+     - 3
+     - IR 0.94% / 0.82%, 226.5 mW
+     - dupion_pdu/eco_round.rst
+   * - flat-3
+     - both
+     - flat timing of finish-3 with the partition's final netlist and SPEF, func and shift at slow and fast
+     - +67.1
+     - 0
+     - +8.2
+     - --
+     - --
+     - 0 unannotated nets
+     - dupion_pdu/eco_round.rst
+   * - release-trial-1
+     - pdu_group
+     - ``signoff run signoff/pdu_group.toml --release`` on the signed-off partition from a working checkout (4 cores, 26 min): SIGNOFF PASS, 29 checks
+     - +24.8
+     - 0
+     - +6.75
+     - --
+     - 0
+     - 44.0 mW
+     - dupion_pdu/eco_round.rst

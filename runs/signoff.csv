@@ -2,19 +2,19 @@ name,figure,value
 dupion_pdu,bench_header_latency_cycles,9
 dupion_pdu,bench_packets_per_cycle,1
 dupion_pdu,bench_release_latency_cycles,4
-dupion_pdu,cell_area_um2,6996.83
+dupion_pdu,cell_area_um2,7013.23
 dupion_pdu,core_area_um2,113338
 dupion_pdu,die_area_um2,114803
 dupion_pdu,excepted_endpoints,8
 dupion_pdu,exceptions,6
-dupion_pdu,hold_slack_ns,0.00558
+dupion_pdu,hold_slack_ns,0.008225
 dupion_pdu,max_delays_ns,1.764
 dupion_pdu,period_ns,1.17647
-dupion_pdu,power_mw,226.458
-dupion_pdu,setup_slack_ns,0.05917
+dupion_pdu,power_mw,226.479
+dupion_pdu,setup_slack_ns,0.067052
 dupion_pdu,synth_cells,38661
 dupion_pdu,timed_endpoints,53584
-dupion_pdu,wire_length_um,641509
+dupion_pdu,wire_length_um,641379
 pdu_group,bench_header_latency_cycles,9
 pdu_group,bench_packets_per_cycle,1
 pdu_group,bench_release_latency_cycles,4

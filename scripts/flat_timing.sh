@@ -120,9 +120,15 @@ run_session() {
   local dir=$out/$mode.$corner
   mkdir -p "$dir"
   local start=$SECONDS
+  # The sign-off names its parasitics by corner (SS, FF).
+  local spef_corner=$corner
+  case $corner in
+    slow) spef_corner=SS ;;
+    fast) spef_corner=FF ;;
+  esac
   FLAT_STEP=time FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_OUT_DIR=$dir \
     FLAT_TOP_NETLIST=$top_netlist FLAT_PARTITION_NETLIST=$partition_netlist \
-    FLAT_TOP_SPEF=${top_spef//@CORNER@/$corner} FLAT_PARTITION_SPEF=${partition_spef//@CORNER@/$corner} \
+    FLAT_TOP_SPEF=${top_spef//@CORNER@/$spef_corner} FLAT_PARTITION_SPEF=${partition_spef//@CORNER@/$spef_corner} \
     timeout $timeout sta -no_init -no_splash -threads 4 -exit "$script" > "$dir/sta.log" 2>&1
   echo $? > "$dir/status"
   echo $((SECONDS - start)) > "$dir/seconds"

@@ -136,8 +136,7 @@ at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
 prints one line per step and ends with `ci: N passed, N failed`. In a
 clean clone of commit 6f3da7d, run with an empty environment (`env -i`
-with PATH and an empty HOME only), it passed 9 of 9 in 11 minutes, on a
-machine busy with other runs.
+with PATH and an empty HOME only), it passed 9 of 9 in 11 minutes.
 
 Other targets:
 

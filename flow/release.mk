@@ -9,6 +9,7 @@ $(KIT_TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.stamp $(KIT_TOP_DIR)/5_3_eco.odb $
 	mkdir -p $(KIT_TOP_DIR)/logs
 	rm -f $(KIT_TOP_DIR)/6_final.gds
 	OUT_DIR=$(KIT_TOP_DIR) VIEW_DIR=$(KIT_VIEW_DIR) SDC=$(PROJECT_DIR)/constraints/dupion_pdu.sdc \
+		ROUTER_DRC=$(KIT_TOP_DIR)/reports/kit_eco.drc.rpt \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) \
 		-log $(KIT_TOP_DIR)/logs/6_final.log $(FLOW_DIR)/dupion_pdu/finish.tcl > $(KIT_TOP_DIR)/logs/6_final.out 2>&1 \
 		|| { rm -f $@; tail -30 $(KIT_TOP_DIR)/logs/6_final.out; exit 1; }

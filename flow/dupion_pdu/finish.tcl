@@ -34,6 +34,164 @@ foreach corner {slow fast typical} {
 }
 read_db $out_dir/5_3_eco.odb
 
+# supply via stacks at the router's last markers
+# The top's cells take their supply from M2 rails through a V2-V6 stack at
+# each crossing with an M7 strap, one every 0.54 um along each strap, and
+# each stack has pads about 0.5 um wide on M3 to M6. Where a pin's only
+# access is an M3 stub between two of those pads, the router can leave a
+# spacing or a short to the pad. The rail is fed as well by the stacks under
+# the straps on either side, so the stack at such a marker is removed: the
+# rail loses one of its feeds, and the sign-off's IR and grid checks judge
+# the grid that is left. A marker of any other kind is left as it is.
+proc read_router_markers {path} {
+  if {![file exists $path]} {
+    error "no router report at $path"
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set markers {}
+  set marker {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    } elseif {[regexp {^violation type: (.+)$} $line -> type]} {
+      if {[llength $marker]} {
+        error "router report $path: a marker without its bbox line before '$line'"
+      }
+      set marker [dict create type $type]
+    } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources] && [llength $marker]} {
+      dict set marker nets [lmap source $sources {
+        if {![regexp {^net:(.+)$} $source -> net]} {
+          error "router report $path: source '$source' is not a net"
+        }
+        set net
+      }]
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                $line -> x0 y0 x1 y1 layer] && [llength $marker]} {
+      if {![dict exists $marker nets]} {
+        error "router report $path: a marker without its srcs line"
+      }
+      dict set marker box [list $x0 $y0 $x1 $y1]
+      dict set marker layer $layer
+      lappend markers $marker
+      set marker {}
+    } else {
+      error "router report $path: unparsed line '$line'"
+    }
+  }
+  if {[llength $marker]} {
+    error "router report $path: its last marker has no bbox line"
+  }
+  return $markers
+}
+
+proc sbox_layers {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$box getTechLayer] getName]]
+}
+
+proc sbox_name {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [$via getName]
+  }
+  return [[$box getTechLayer] getName]
+}
+
+# The stack between an M2 rail and an M7 strap: vias V2 to V6 and the pads on
+# M3 to M6, centred on one crossing.
+set stack_parts {M2-M3 M3-M4 M4-M5 M5-M6 M6-M7 M5 M6}
+
+proc trim_supply_stacks {report_path log_path} {
+  global stack_parts
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set markers [read_router_markers $report_path]
+  set log [open $log_path w]
+  puts $log "router markers in $report_path: [llength $markers]"
+  set removed 0
+  set left 0
+  foreach marker $markers {
+    set nets [dict get $marker nets]
+    set layer [dict get $marker layer]
+    lassign [lmap v [dict get $marker box] {expr {round($v * $dbu)}}] x0 y0 x1 y1
+    set supply [lsearch -all -inline -regexp $nets {^(VDD|VSS)$}]
+    set text "[dict get $marker type] on $layer, [join $nets { and }], at [dict get $marker box]"
+    if {[llength $supply] != 1 || [llength $nets] != 2 || $layer ni {M3 M4 M5 M6}} {
+      puts $log "left: $text"
+      incr left
+      continue
+    }
+    set net [$block findNet [lindex $supply 0]]
+    # the supply shape at the marker: it touches the marker's box
+    set tolerance [expr {round(0.01 * $dbu)}]
+    set hit {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box xMax] < $x0 - $tolerance || [$box xMin] > $x1 + $tolerance ||
+            [$box yMax] < $y0 - $tolerance || [$box yMin] > $y1 + $tolerance} {
+          continue
+        }
+        set layers [sbox_layers $box]
+        if {$layer in $layers && [join $layers -] in $stack_parts} {
+          lappend hit $box
+        }
+      }
+    }
+    if {[llength $hit] == 0} {
+      puts $log "left: $text (no stack pad at it)"
+      incr left
+      continue
+    }
+    set centre_x [expr {([[lindex $hit 0] xMin] + [[lindex $hit 0] xMax]) / 2}]
+    set centre_y [expr {([[lindex $hit 0] yMin] + [[lindex $hit 0] yMax]) / 2}]
+    set stack {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $centre_x) <= round(0.3 * $dbu) && abs($y - $centre_y) <= round(0.03 * $dbu) &&
+            [join [sbox_layers $box] -] in $stack_parts} {
+          lappend stack $box
+        }
+      }
+    }
+    set parts [lsort [lmap box $stack {join [sbox_layers $box] -}]]
+    if {$parts ne [lsort $stack_parts]} {
+      error "the supply stack at $text is not one V2-V6 stack: $parts"
+    }
+    set where [format "(%.3f, %.3f)" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+    puts $log "removed: [$net getName] stack at $where, [join [lmap box $stack {sbox_name $box}] {, }], for $text"
+    foreach box $stack {
+      odb::dbSBox_destroy $box
+    }
+    incr removed
+  }
+  puts $log "stacks removed: $removed, markers left: $left"
+  close $log
+  puts "supply stacks removed at router markers: $removed, markers left as they are: $left, see $log_path"
+  return $removed
+}
+
+# The router's report of the last detailed route: the frozen build's ECO
+# round, or the report that the recipe names (the kit update's).
+if {[info exists ::env(ROUTER_DRC)]} {
+  set router_report $::env(ROUTER_DRC)
+} else {
+  set router_report $out_dir/reports/eco.drc.rpt
+}
+trim_supply_stacks $router_report $report.trim.rpt
+
 # supply connection
 # global_connect skips don't-touch instances (ODB-0383), and the cluster
 # port buffers are don't-touch from placement on, so 8,576 of them reached

@@ -339,7 +339,10 @@ M6          0.288         5.4        register file grids
 The partitions' supply pins are their M6 straps, which the M7 straps cross
 and reach through V6 with a cut pitch of 0.078 um. The M8 to M9 vias use a
 cut pitch of 0.114 um, and M2 reaches M7 through a via stack wherever a
-rail crosses an M7 strap. M8 and M9 get the extraction rules' resistance
+rail crosses an M7 strap. Where the last detailed route leaves a signal
+wire against the pad of one of these stacks, the finishing stage removes
+that stack, and the rail is fed from the straps on either side (3 of the
+frozen top's 14,695 stacks). M8 and M9 get the extraction rules' resistance
 (8.4e-3 and 8.9e-3 ohm per square) with ``set_layer_rc``. M8 takes no strap
 wider than 2 um, so the mesh gets its conductance from its pitch. The
 static IR check draws a macro's whole current at the middle of each of its

@@ -509,3 +509,33 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 44.0 mW
      - dupion_pdu/eco_round.rst
+   * - finish-4
+     - dupion_pdu
+     - finishing stage by make on eco-5's database, which now removes the supply via stack at each marker against a stack pad (3 of 14,695 stacks)
+     - +67.05
+     - 0
+     - +8.22
+     - --
+     - 0 (3 stacks removed)
+     - 55,141 cells, 12.35% SLVT, logic region 34.48%
+     - dupion_pdu/eco_round.rst
+   * - signoff-4
+     - dupion_pdu
+     - whole sign-off of finish-4 (6 cores, 94 min, shared machine): SIGNOFF PASS, 29 checks
+     - +67.1
+     - 0
+     - +8.2
+     - --
+     - 0
+     - IR 0.94% / 0.82%, 226.5 mW
+     - dupion_pdu/eco_round.rst
+   * - flat-4
+     - both
+     - flat timing of finish-4 (signoff-4's netlist and parasitics) with the partition's signoff-4 netlist and SPEF, func and shift at slow and fast
+     - +67.1
+     - 0
+     - +8.2
+     - --
+     - --
+     - 0 unannotated nets
+     - dupion_pdu/eco_round.rst

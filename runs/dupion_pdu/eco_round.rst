@@ -203,5 +203,72 @@ on the partition (release-trial-1, ``signoff run signoff/pdu_group.toml
 passed every check of signoff-4 plus the release bars. It ran from the
 working checkout with its build folder, not from a clean checkout.
 
-Not done: the grid change for the markers, the top's kit-update ECO and
-its sign-off, and a release of the top.
+Supply stacks at the last markers (finish-4, signoff-4)
+-------------------------------------------------------
+
+The three markers sit where a signal's M3 stub ends beside, or crosses,
+the M3 pad of one V2 to V6 stack (``VIA23_1_7_78_78`` and
+``VIA34_1_7_78_78``, 0.50 um by 0.03 um, centred on the rail). The layout
+read at the first marker::
+
+    VSS via VIA34_1_7_78_78   60.426 120.403 60.934 120.437
+    violation type: Metal Spacing
+        srcs: net:net12608 net:VSS
+        bbox = (60.5160, 120.4370) - (60.5340, 120.4510) on Layer M3
+
+Each rail meets an M7 strap of its net every 7.2 um, and the top has
+14,695 such stacks (7,321 on VDD, 7,374 on VSS). A rail that loses one
+stack is still fed from the straps on either side, so the finishing stage
+now removes the stack at each marker between a signal and a stack pad.
+The edit reads the last route's report (the ECO round's, or the kit update's),
+stops on a report that it cannot read, and leaves any other kind of marker
+for the sign-off to report. It was seen to fail on a missing report, on
+an unparsed line and on a marker without its box. On eco-5's database
+(``reports/final.trim.rpt``)::
+
+    removed: VDD stack at (198.568, 160.110), ... for Short on M3, u_arbiter/_0392_ and VDD
+    removed: VSS stack at (348.680, 177.660), ... for Metal Spacing on M3, net12706 and VSS
+    removed: VSS stack at (60.680, 120.420), ... for Metal Spacing on M3, net12608 and VSS
+    stacks removed: 3, markers left: 0
+
+Before the run, the router's checker was run on a 6 um box around each
+spot, on the ECO database and on a trimmed copy. The markers against the
+supply went from 1, 1 and 1 to 0, 0 and 0. A zero-width M6 end-of-line
+marker between two signal nets showed in both and is not one of the
+sign-off's. The finishing stage then ran by make (finish-4, 7 minutes), and
+``signoff run signoff/dupion_pdu.toml -j 6 --record`` judged it (signoff-4,
+94 minutes on a shared machine)::
+
+    PASS  lvs          7 of 7 items passed, 1504 s
+    PASS  ir           2 of 2 items passed, 1785 s
+    PASS  routing      6 of 6 items passed, 3250 s
+    PASS  drc          3 of 3 items passed, 5635 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dupion_pdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routing and LVS rows were taken out of the pending list before the run.
+
+====================================  ===================  ===================
+Figure                                signoff-3 (finish-3)  signoff-4 (finish-4)
+====================================  ===================  ===================
+Router markers                        3                    0
+LVS shorts                            1                    0
+IR drop VDD / VSS                     0.94457% / 0.81557%  0.94457% / 0.81557%
+Setup, func SS                        +67.1                +67.1
+Hold, FF                              +8.2                 +8.2
+Clock slew at register pins, TT       38.1                 38.1
+Checks passed                         27                   29
+Verdict                               OPEN                 PASS
+====================================  ===================  ===================
+
+The worst IR points (``u_group3`` for VDD and the tagger's register file
+for VSS) are far from the three stacks, so the drop did not move in the
+figures that the check gives. The own checks ran again on finish-4 with
+the results of finish-3: flat timing (flat-4, the same four rows as flat-3),
+scan shift through 40 chains (1,289 shift cycles), SLVT 12.35% and the
+floorplan check, whose only failure is still the top's logic utilization
+(34.48%).
+
+The structural fix, narrower stacks in the grid script, was not made. It
+would need a rebuild from the floorplan, and it would change every rail's
+feed in the top.

@@ -12,7 +12,7 @@ with 28 SRAMs in all.
 
 ![Routed top level](runs/dupion_pdu_final.png)
 
-The routed top (finish-3): four partitions (drawn as their abstracts)
+The routed top (finish-4): four partitions (drawn as their abstracts)
 around the spine, P3 raised over the fuse keep-out at the southeast corner. The routed
 partition is in `runs/pdu_group_final.png`, and both placed levels in
 `runs/*_place.png`.
@@ -23,31 +23,31 @@ Partition figures are from its fourth build and its whole sign-off
 (signoff-4, SIGNOFF PASS, scripts of commit ca1d195). Top figures are from
 its second build on the partition's final views, built by make through
 its ECO round and finishing stage (route-5 with the scripts of commit
-1560e1a, then eco-5 and finish-3 with those of commit ac9c12f), and from
-its whole sign-off (signoff-3: SIGNOFF OPEN, 27 checks pass, routing and
-LVS open on 3 router markers). flat-3 timed both levels' final netlists
-and parasitics together. The kit-update column is the partition's ECO build
+1560e1a, eco-5 with those of commit ac9c12f, finish-4 with those of commit
+0cd4bc0), and from its whole sign-off (the top's signoff-4: SIGNOFF PASS,
+29 checks). flat-4 timed both levels' final netlists and parasitics
+together. The kit-update column is the partition's ECO build
 (kit-eco-1, signoff-kit-1, at 10% more M1-M7 capacitance); the top's kit
 ECO has not run. All runs are named in `runs/README.rst`. Every SRAM figure
 rests on the kit's typical-only SRAM models and is an estimate.
 
 | Target | Limit | Frozen build | Kit update | Run |
 |---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +67.1 ps; flat +67.1 ps | partition +14.4 ps | signoff-4, signoff-3, flat-3; signoff-kit-1 |
-| Hold | 0 ps, every corner | partition +6.8 ps; top +8.2 ps at FF; flat +8.2 ps | partition +7.25 ps | signoff-4, signoff-3, flat-3; signoff-kit-1 |
+| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +67.1 ps; flat +67.1 ps | partition +14.4 ps | signoff-4 (both levels), flat-4; signoff-kit-1 |
+| Hold | 0 ps, every corner | partition +6.8 ps; top +8.2 ps at FF; flat +8.2 ps | partition +7.25 ps | signoff-4 (both levels), flat-4; signoff-kit-1 |
 | Throughput | 1 packet per cycle | 1.0 | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | 4 | bench `test=latency` |
 | Utilization, partition | 52% | 53.65% routed | same floorplan | signoff-4, floorplan check |
-| Utilization, top logic | 52% | 34.48% routed (open; attempts 1 and 2 missed, attempt 3 reached 51.2% at global route with clock slew over the limit) | not run | floorplan check on finish-3, util1, util2, util3 |
-| Channels between partitions | at most 12 um | 11.93 um | same floorplan | floorplan check on finish-3 |
+| Utilization, top logic | 52% | 34.48% routed (open; attempts 1 and 2 missed, attempt 3 reached 51.2% at global route with clock slew over the limit) | not run | floorplan check on finish-4, util1, util2, util3 |
+| Channels between partitions | at most 12 um | 11.93 um | same floorplan | floorplan check on finish-4 |
 | SLVT share | at most 32% per level | 16.1% partition, 12.35% top | 9.6% partition | SLVT script on the final layouts |
-| Static IR drop | 0.6% partition, 1.4% top | partition 0.227% / 0.232%; top 0.94% / 0.82% | partition 0.239% / 0.246% | signoff-4, signoff-3; signoff-kit-1 |
-| Clock slew at register pins, typical | 60 ps | partition 31.9 ps; top 38.1 ps | partition 32.7 ps | signoff-4, signoff-3; signoff-kit-1 |
-| Signal slew | Liberty and SDC limits | 0 pins over at both levels; top worst 276.9 ps against 320 at SS | 0 pins over, partition | signoff-4, signoff-3; signoff-kit-1 |
-| Router markers | 0 | partition 0; top 3, all M3 against supply via stacks (open) | partition 0 | signoff-4, eco-5, signoff-3; kit-eco-1 |
+| Static IR drop | 0.6% partition, 1.4% top | partition 0.227% / 0.232%; top 0.94% / 0.82% | partition 0.239% / 0.246% | signoff-4 (both levels); signoff-kit-1 |
+| Clock slew at register pins, typical | 60 ps | partition 31.9 ps; top 38.1 ps | partition 32.7 ps | signoff-4 (both levels); signoff-kit-1 |
+| Signal slew | Liberty and SDC limits | 0 pins over at both levels; top worst 276.9 ps against 320 at SS | 0 pins over, partition | signoff-4 (both levels); signoff-kit-1 |
+| Router markers | 0 | partition 0; top 0 (eco-5 left 3 against supply via stack pads, and finish-4 removed those 3 stacks) | partition 0 | signoff-4 (both levels); kit-eco-1 |
 | Banned instances | 0 after the kit update | partition 2,512, top 4,312 (frozen) | partition 0 | count_banned on the final layouts |
-| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | partition 24,204 | eco-4, finish-3; kit-eco-1 |
+| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | partition 24,204 | eco-4, finish-4; kit-eco-1 |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | same RTL | signoff-4, CI |
 | Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 30 and 20 | same RTL | signoff-4, CI |
 
@@ -68,30 +68,25 @@ Closed:
   instances (2,512 in the frozen layout), pins, pin order and outline
   unchanged and macros unmoved. Floorplan check, scan shift and SLVT share
   pass on its layout.
-- Top, on its second build through its ECO round (route-5, eco-5,
-  finish-3, all by make): global route with 0 overflows, 0 signal pins over
+- The top is signed off: SIGNOFF PASS in its signoff-4 (29 checks), on
+  its second build through its ECO round (route-5, eco-5, finish-4, all by
+  make). The ECO round's 20-pass reroute left 3 markers, each a signal
+  wire against the pad of a supply via stack, and the finishing stage
+  removes those 3 of the 14,695 stacks (`runs/dupion_pdu/eco_round.rst`).
+  Global route with 0 overflows, 0 signal pins over
   the slew limit (101 in signoff-1), IR drop 0.94% and 0.82% against the
   top's 1.4% share (2.55% and 2.01% in signoff-1), every partition clock
   pin within 28 ps of the register mean at every corner, setup +67.1 ps
   and hold +8.2 ps, flat timing in `func` and `shift` at slow and fast
-  (+67.1 ps setup at SS, +8.2 ps hold at FF, 0 unannotated nets), scan shift through all 40 chains. Its whole sign-off
-  (signoff-3) passes 27 checks, with routing and LVS open.
+  (flat-4: +67.1 ps setup at SS, +8.2 ps hold at FF, 0 unannotated
+  nets), scan shift through all 40 chains, SLVT 12.35%.
 - Hand-off views: `make handoff` writes GDS, LEF, Liberty for SS, TT and
   FF, netlist, SPEF and SDC for `func` and `shift` of both levels, frozen
   and kit update, with a manifest; built for the frozen partition, the
   partition's kit update and the frozen top.
 
-Open (the first two are rows of `signoff/pending`, with their figures):
+Open (the first is the row of `signoff/pending`, with its figures):
 
-- Top routing and LVS: the ECO round's full reroute, with 20 passes, left
-  3 markers (route-5 left 6 after 10), all M3 signal wires ending beside
-  the pads of the supply via stacks under the M7 straps; one is an LVS
-  short. The markers sit where a pin's only access is an M3 stub between
-  two 0.496 um wide pads. An M3 blockage over the stacks was measured and
-  rejected (10,942 such stubs on 8,060 nets), and a repair on the read-back
-  database stopped on an untouched pin (DRT-1231). Narrower stacks in the
-  grid script are the next fix; they need a rebuild of the top from its
-  floorplan (`runs/dupion_pdu/eco_round.rst`).
 - Top logic utilization 34.48% against 52%: attempts 1 and 2 missed.
   Attempt 3 (rows kept everywhere, logic placed in a 52%-sized region)
   reached 51.17% at global route with timing and routing met, but its
@@ -119,7 +114,9 @@ fourth build: floorplan to clock tree 5 minutes, route stage 93 minutes, ECO
 round 57 minutes, finish 3 minutes, whole sign-off 15 minutes at 8 cores.
 
 Signed off: the partition `pdu_group`, frozen (signoff-4) and kit update
-(signoff-kit-1). The top `dupion_pdu` is not signed off.
+(signoff-kit-1), and the frozen top `dupion_pdu` (its signoff-4). Each
+sign-off ran on a layout built by make, but not in one clean `make signoff`
+run.
 
 ## Tools
 

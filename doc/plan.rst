@@ -382,3 +382,25 @@ number against expectations from the model, keeps its own scoreboard of
 thread ownership and order, and measures throughput and latency at the ports.
 The claim and release protocol and the tagger and claim pipelines are also
 model-checked (see the document Model checking).
+
+Two checks answer mutants that earlier runs let through. The ``select`` run
+sends 64 isolated headers, 33 edges apart, into an idle unit with every
+cluster enabled, so every key is equal and only the rotating tie-break
+decides. Every cluster must take a share (2 of the 64 each in the RTL). Every
+run also checks the shared metadata port of each partition: beat 2 follows
+beat 1 on the next edge, unless both writers sent beat 1 together, and then
+the port goes to each writer in turn. The ``latency`` run drives both
+writers of each partition at once so that such ties happen.
+
+The top's draw has two mutants that no run catches, and we believe no
+output can show them after a reset. Both change a writer bank's slot credit
+in the arbiter: one lowers the margin test from three credits to one, and
+the other holds bit 2 of one bank's credit at 1. At the configured sizes
+each bank's credit is 64 less the occupancies of its four clusters, because
+both are set by the same reset and change on the same claim and done
+report. A credit of 1 or 2 therefore means that every cluster of the bank
+holds at least 14 headers, which already fails the preference test of at most 13 queued,
+and a credit of 0 means that all four queues are full, which already makes
+them ineligible. This is an argument from the RTL and has not been proved
+by a tool. The sign-off's own proof starts from all zeros without a reset,
+where the relation does not hold, so it keeps them as survivors.

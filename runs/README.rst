@@ -539,3 +539,23 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - 0 unannotated nets
      - dupion_pdu/eco_round.rst
+   * - mutants-tb
+     - dupion_pdu
+     - ``signoff run signoff/dupion_pdu.toml --only design,bench,mutants`` with the rotation and metadata-port checks added to the testbench; gatesim-tb (``--only gatesim``) 24 of 24
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 28 of 30 (26 before), 20 of 20 control; bench 7.7 s for 12 runs
+     - specification, section Verification
+   * - function-tb
+     - pdu_group
+     - ``signoff run signoff/pdu_group.toml --only lock,design,bench,gatesim,mutants,coverage`` with the same testbench: every check passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 30 and 20, no survivor
+     - specification, section Verification

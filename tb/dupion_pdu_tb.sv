@@ -5,6 +5,8 @@ module dupion_pdu_tb;
 
   localparam int CLUSTERS = 32;
   localparam int THREADS = 16;
+  localparam int PARTITIONS = 4;
+  localparam int BANKS = 8;
   localparam int ROM_SIZE = 1280;
   localparam int ROM_MIN = 0;
   localparam int ROM_MIXED = 512;
@@ -326,6 +328,12 @@ module dupion_pdu_tb;
   int hook_cluster;
   int hook_fired_edge;
 
+  // Writer banks and their shared metadata port
+  int bank_beat1_edge [BANKS];
+  int bank_beat2_edge [BANKS];
+  int metadata_winner [PARTITIONS];
+  int metadata_ties;
+
   // Event histories and counter expectations
   int event_total [EVENTS];
   int event_history [EVENTS][MAX_CYCLES];
@@ -459,6 +467,8 @@ module dupion_pdu_tb;
     hook_write_id = -1;
     hook_cluster = 0;
     hook_fired_edge = -1;
+    clear_metadata_turns();
+    metadata_ties = 0;
     for (int k = 0; k < EVENTS; k++) begin
       event_total[k] = 0;
       for (int i = 0; i < MAX_CYCLES; i++)
@@ -513,6 +523,7 @@ module dupion_pdu_tb;
       cluster_hold_known[c] = 1'b0;
       release_drive_valid[c] = 1'b0;
     end
+    clear_metadata_turns();
     // Counters restart from zero
     for (int k = 0; k < COUNTERS; k++) begin
       counter_base_low[k] = counter_event_total(k);
@@ -675,6 +686,44 @@ module dupion_pdu_tb;
     endcase
   endfunction
 
+  // Metadata port turns, cleared by rst_n
+  function automatic void clear_metadata_turns();
+    for (int b = 0; b < BANKS; b++) begin
+      bank_beat1_edge[b] = -100;
+      bank_beat2_edge[b] = -100;
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      metadata_winner[p] = -1;
+  endfunction
+
+  // Beat 2 comes on the edge after beat 1, unless both writers of the partition sent beat 1 at the
+  // same edge and so wanted the metadata port in the same cycle. The port then goes to each writer in
+  // turn, and the other sends its beat 2 one edge later.
+  function automatic void metadata_turn(int c);
+    int bank;
+    int other;
+    int partition;
+    int gap;
+    bank = c / 4;
+    other = bank ^ 1;
+    partition = c / 8;
+    gap = cycle - bank_beat1_edge[bank];
+    bank_beat2_edge[bank] = cycle;
+    if (bank_beat1_edge[other] != bank_beat1_edge[bank]) begin
+      check(gap == 1, $sformatf("cluster %0d: beat 2 came %0d edges after beat 1, and the other writer of partition %0d sent no beat 1 with it",
+                                c, gap, partition));
+    end else if (gap == 1) begin
+      metadata_ties++;
+      check(metadata_winner[partition] != bank % 2,
+            $sformatf("partition %0d: writer %0d had the metadata port on two ties in a row", partition, bank % 2));
+      metadata_winner[partition] = bank % 2;
+    end else begin
+      check(gap == 2 && bank_beat2_edge[other] == cycle - 1,
+            $sformatf("cluster %0d: beat 2 came %0d edges after a beat 1 that tied with writer %0d, whose beat 2 came %0d edges after it",
+                      c, gap, other % 2, bank_beat2_edge[other] - bank_beat1_edge[bank]));
+    end
+  endfunction
+
   // Beat 2: compare the header and metadata with the packet that the order tag names
   function automatic void header_complete(int c, logic [255:0] metadata_beat);
     logic [127:0] metadata;
@@ -810,8 +859,10 @@ module dupion_pdu_tb;
       end else if (beat == 1) begin
         write_data1[c] = data;
         write_beat[c] = 2;
+        bank_beat1_edge[c / 4] = cycle;
       end else begin
         write_beat[c] = 0;
+        metadata_turn(c);
         thread_state[c][thread] = DELIVERED;
         thread_hold_until[c][thread] = cycle + random_range(hold_min, hold_max);
         event_total[E_BEAT2]++;

@@ -330,8 +330,9 @@
     check_seed_switches();
     if (counters)
       check_counters("end of run");
-    $display("run %s: %0d packets accepted, %0d delivered, %0d discarded by rst_n, %0d body segments, %0d cycles, %0d bad releases sent",
-             test_name, accepted_total, delivered_total, discarded_total, body_segments_seen, cycle, injected_errors);
+    $display("run %s: %0d packets accepted, %0d delivered, %0d discarded by rst_n, %0d body segments, %0d cycles, %0d bad releases sent, %0d metadata port ties",
+             test_name, accepted_total, delivered_total, discarded_total, body_segments_seen, cycle, injected_errors,
+             metadata_ties);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -493,6 +494,54 @@
     endcase
   endfunction
 
+  // Rotation: isolated headers into an idle unit with every cluster enabled, so that every key is equal
+  // and only the tie-break decides. The acceptances are 33 edges apart, so that they meet every position
+  // of a rotation over the 32 clusters, and every cluster must take a share of them.
+  localparam int ROTATION_SPACING = 33;
+  localparam int ROTATION_PACKETS = 64;
+
+  task automatic check_rotation();
+    int count [CLUSTERS];
+    int first;
+    int sent;
+    int start;
+    drain(1'b1);
+    first = accepted_total;
+    sent = packets_sent;
+    start = cycle + 4;
+    for (int k = 0; k < ROTATION_PACKETS; k++) begin
+      while (cycle < start + ROTATION_SPACING * k)
+        @(posedge clk);
+      traffic(ROM_MIN, 512, 1, 100);
+    end
+    wait_sent(sent + ROTATION_PACKETS, 100);
+    drain(1'b1);
+
+    // Even spacing, then a share for every cluster
+    check(accepted_total - first == ROTATION_PACKETS,
+          $sformatf("%0d of %0d isolated headers accepted", accepted_total - first, ROTATION_PACKETS));
+    for (int g = first + 1; g < accepted_total; g++)
+      check(pkt_accept_edge[g] - pkt_accept_edge[g - 1] == ROTATION_SPACING,
+            $sformatf("order tag %0d accepted %0d edges after the one before, into an idle unit", g - epoch_base,
+                      pkt_accept_edge[g] - pkt_accept_edge[g - 1]));
+    for (int c = 0; c < CLUSTERS; c++)
+      count[c] = 0;
+    for (int g = first; g < accepted_total; g++)
+      if (pkt_state[g] == P_DELIVERED)
+        count[pkt_cluster[g]]++;
+    for (int c = 0; c < CLUSTERS; c++)
+      check(count[c] > 0, $sformatf("cluster %0d took none of %0d isolated headers into an idle unit", c,
+                                    accepted_total - first));
+
+    if ($test$plusargs("trace_select")) begin
+      string line;
+      line = "";
+      for (int c = 0; c < CLUSTERS; c++)
+        line = {line, $sformatf(" %0d", count[c])};
+      $display("isolated headers per cluster:%s", line);
+    end
+  endtask
+
   task automatic run_select();
     int first;
     int burst;
@@ -515,6 +564,7 @@
       drain(1'b1);
     end
     enable_write('1);
+    check_rotation();
 
     // Preference: every thread held but the loaded cluster's, which takes a burst. Once it has taken
     // a few, eight clusters of one partition get three threads back, each in its own pattern. They
@@ -637,6 +687,7 @@
     hold_min = 2;
     hold_max = 8;
     check_beat_spacing();
+    check_metadata_turns();
     finish_run(1'b1);
   endtask
 
@@ -671,6 +722,22 @@
       end
     end
     check(headers == 32, $sformatf("%0d of 32 headers judged for beat spacing", headers));
+    enable_write('1);
+  endtask
+
+  // Both writers of a partition busy: one cluster of each bank enabled, and packets with random gaps,
+  // so that the two writers often send beat 1 at the same edge and meet at the metadata port
+  task automatic check_metadata_turns();
+    int ties;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ties = metadata_ties;
+      enable_write((32'h1 << (8 * p)) | (32'h1 << (8 * p + 4)));
+      traffic(ROM_MIN, 512, 160, 80);
+      wait_sent(packets_sent + 160, 1000);
+      drain(1'b1);
+      ties = metadata_ties - ties;
+      check(ties >= 2, $sformatf("partition %0d: %0d ties at the metadata port, too few to judge its turns", p, ties));
+    end
     enable_write('1);
   endtask
 

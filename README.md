@@ -49,7 +49,7 @@ rests on the kit's typical-only SRAM models and is an estimate.
 | Banned instances | 0 after the kit update | partition 2,512, top 4,312 (frozen) | partition 0 | count_banned on the final layouts |
 | Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | partition 24,204 | eco-4, finish-4; kit-eco-1 |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | same RTL | signoff-4, CI |
-| Mutants | 26 of 30, 14 of 20 control | top 26 and 20, partition 30 and 20 | same RTL | signoff-4, CI |
+| Mutants | 26 of 30, 14 of 20 control | top 28 and 20, partition 30 and 20 (the top's 2 survivors change only the bank credit, which no output shows after a reset: specification, section Verification) | same RTL | mutants-tb, function-tb, CI |
 
 ## Status
 

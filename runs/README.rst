@@ -559,3 +559,23 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - mutants 30 and 20, no survivor
      - specification, section Verification
+   * - kit-eco-top-1
+     - dupion_pdu
+     - kit-update ECO by make on finish-4 against the partition's kit views (8 threads, 3 h 27 min): 4,312 banned instances swapped, 32 slew and 18 hold buffers, full reroute in 20 passes, finish removed 1 stack at the one marker
+     - +65.80 (raised C)
+     - 0
+     - +8.33
+     - --
+     - 1, its stack removed
+     - 55,191 cells, 10.69% SLVT, 0 banned
+     - dupion_pdu/kit_eco_1.rst
+   * - signoff-kit-top-1
+     - dupion_pdu
+     - whole sign-off of the kit-update top at raised C (6 cores, 103 min): SIGNOFF PASS, 30 checks
+     - +65.8
+     - 0
+     - +8.3
+     - --
+     - 0
+     - IR 0.95% / 0.82%, 228.0 mW
+     - dupion_pdu/kit_eco_1.rst

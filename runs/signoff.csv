@@ -15,6 +15,22 @@ dupion_pdu,setup_slack_ns,0.067052
 dupion_pdu,synth_cells,38661
 dupion_pdu,timed_endpoints,53584
 dupion_pdu,wire_length_um,641379
+dupion_pdu_eco,bench_header_latency_cycles,9
+dupion_pdu_eco,bench_packets_per_cycle,1
+dupion_pdu_eco,bench_release_latency_cycles,4
+dupion_pdu_eco,cell_area_um2,7081.78
+dupion_pdu_eco,core_area_um2,113338
+dupion_pdu_eco,die_area_um2,114803
+dupion_pdu_eco,excepted_endpoints,8
+dupion_pdu_eco,exceptions,6
+dupion_pdu_eco,hold_slack_ns,0.008333
+dupion_pdu_eco,max_delays_ns,1.764
+dupion_pdu_eco,period_ns,1.17647
+dupion_pdu_eco,power_mw,228.002
+dupion_pdu_eco,setup_slack_ns,0.065799
+dupion_pdu_eco,synth_cells,38661
+dupion_pdu_eco,timed_endpoints,53584
+dupion_pdu_eco,wire_length_um,641580
 pdu_group,bench_header_latency_cycles,9
 pdu_group,bench_packets_per_cycle,1
 pdu_group,bench_release_latency_cycles,4

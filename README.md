@@ -26,28 +26,29 @@ its ECO round and finishing stage (route-5 with the scripts of commit
 1560e1a, eco-5 with those of commit ac9c12f, finish-4 with those of commit
 0cd4bc0), and from its whole sign-off (the top's signoff-4: SIGNOFF PASS,
 29 checks). flat-4 timed both levels' final netlists and parasitics
-together. The kit-update column is the partition's ECO build
-(kit-eco-1, signoff-kit-1, at 10% more M1-M7 capacitance); the top's kit
-ECO has not run. All runs are named in `runs/README.rst`. Every SRAM figure
+together. The kit-update column is each level's ECO build at 10%
+more M1-M7 capacitance: the partition's (kit-eco-1, signoff-kit-1, scripts
+of commit ca1d195) and the top's (kit-eco-top-1, signoff-kit-top-1,
+scripts of commit 0cd4bc0). All runs are named in `runs/README.rst`. Every SRAM figure
 rests on the kit's typical-only SRAM models and is an estimate.
 
 | Target | Limit | Frozen build | Kit update | Run |
 |---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +67.1 ps; flat +67.1 ps | partition +14.4 ps | signoff-4 (both levels), flat-4; signoff-kit-1 |
-| Hold | 0 ps, every corner | partition +6.8 ps; top +8.2 ps at FF; flat +8.2 ps | partition +7.25 ps | signoff-4 (both levels), flat-4; signoff-kit-1 |
+| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +67.1 ps; flat +67.1 ps | partition +14.4 ps; top +65.8 ps | signoff-4 (both levels), flat-4; signoff-kit-1, signoff-kit-top-1 |
+| Hold | 0 ps, every corner | partition +6.8 ps; top +8.2 ps at FF; flat +8.2 ps | partition +7.25 ps; top +8.3 ps at FF | signoff-4 (both levels), flat-4; signoff-kit-1, signoff-kit-top-1 |
 | Throughput | 1 packet per cycle | 1.0 | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | 4 | bench `test=latency` |
 | Utilization, partition | 52% | 53.65% routed | same floorplan | signoff-4, floorplan check |
-| Utilization, top logic | 52% | 34.48% routed (open; attempts 1 and 2 missed, attempt 3 reached 51.2% at global route with clock slew over the limit) | not run | floorplan check on finish-4, util1, util2, util3 |
+| Utilization, top logic | 52% | 34.48% routed (open; attempts 1 and 2 missed, attempt 3 reached 51.2% at global route with clock slew over the limit) | 34.79% (same floorplan) | floorplan check on finish-4, util1, util2, util3 |
 | Channels between partitions | at most 12 um | 11.93 um | same floorplan | floorplan check on finish-4 |
-| SLVT share | at most 32% per level | 16.1% partition, 12.35% top | 9.6% partition | SLVT script on the final layouts |
-| Static IR drop | 0.6% partition, 1.4% top | partition 0.227% / 0.232%; top 0.94% / 0.82% | partition 0.239% / 0.246% | signoff-4 (both levels); signoff-kit-1 |
-| Clock slew at register pins, typical | 60 ps | partition 31.9 ps; top 38.1 ps | partition 32.7 ps | signoff-4 (both levels); signoff-kit-1 |
-| Signal slew | Liberty and SDC limits | 0 pins over at both levels; top worst 276.9 ps against 320 at SS | 0 pins over, partition | signoff-4 (both levels); signoff-kit-1 |
-| Router markers | 0 | partition 0; top 0 (eco-5 left 3 against supply via stack pads, and finish-4 removed those 3 stacks) | partition 0 | signoff-4 (both levels); kit-eco-1 |
-| Banned instances | 0 after the kit update | partition 2,512, top 4,312 (frozen) | partition 0 | count_banned on the final layouts |
-| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | partition 24,204 | eco-4, finish-4; kit-eco-1 |
+| SLVT share | at most 32% per level | 16.1% partition, 12.35% top | 9.6% partition, 10.69% top | SLVT script on the final layouts |
+| Static IR drop | 0.6% partition, 1.4% top | partition 0.227% / 0.232%; top 0.94% / 0.82% | partition 0.239% / 0.246%; top 0.95% / 0.82% | signoff-4 (both levels); signoff-kit-1, signoff-kit-top-1 |
+| Clock slew at register pins, typical | 60 ps | partition 31.9 ps; top 38.1 ps | partition 32.7 ps; top 36.3 ps | signoff-4 (both levels); signoff-kit-1, signoff-kit-top-1 |
+| Signal slew | Liberty and SDC limits | 0 pins over at both levels; top worst 276.9 ps against 320 at SS | 0 pins over at both levels; top worst 288.3 ps | signoff-4 (both levels); signoff-kit-1, signoff-kit-top-1 |
+| Router markers | 0 | partition 0; top 0 (eco-5 left 3 against supply via stack pads, and finish-4 removed those 3 stacks) | partition 0; top 0 (1 left by the reroute, its stack removed) | signoff-4 (both levels); kit-eco-1, signoff-kit-top-1 |
+| Banned instances | 0 after the kit update | partition 2,512, top 4,312 (frozen) | 0 at both levels | count_banned on the final layouts |
+| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 151,007 | eco-4, finish-4; kit-eco-1, kit-eco-top-1 |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | same RTL | signoff-4, CI |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 20, partition 30 and 20 (the top's 2 survivors change only the bank credit, which no output shows after a reset: specification, section Verification) | same RTL | mutants-tb, function-tb, CI |
 
@@ -80,10 +81,17 @@ Closed:
   and hold +8.2 ps, flat timing in `func` and `shift` at slow and fast
   (flat-4: +67.1 ps setup at SS, +8.2 ps hold at FF, 0 unannotated
   nets), scan shift through all 40 chains, SLVT 12.35%.
+- The top's kit-update ECO is signed off: SIGNOFF PASS in
+  signoff-kit-top-1 (30 checks) at 10% more M1-M7 capacitance, against the
+  partition's kit-update views, with 0 banned instances (4,312 in the
+  frozen layout), ports, pins, pin order and outline unchanged and macros
+  unmoved. Scan shift through 40 chains and the SLVT share pass on its
+  layout, and the floorplan check fails only the top's logic utilization
+  (`runs/dupion_pdu/kit_eco_1.rst`).
 - Hand-off views: `make handoff` writes GDS, LEF, Liberty for SS, TT and
   FF, netlist, SPEF and SDC for `func` and `shift` of both levels, frozen
-  and kit update, with a manifest; built for the frozen partition, the
-  partition's kit update and the frozen top.
+  and kit update, with a manifest; built for both levels, frozen and kit
+  update (the frozen top's from finish-4 at commit 6bc64c1).
 
 Open (the first is the row of `signoff/pending`, with its figures):
 
@@ -93,10 +101,6 @@ Open (the first is the row of `signoff/pending`, with its figures):
   register clock slew read 105 ps at SS and 100 ps at FF against 60 ps at
   typical, so it was not taken into the flow
   (`runs/dupion_pdu/closure_trials.rst`).
-- Top's kit-update ECO, its sign-off and its hand-off views: not run. A
-  trial on a copy of the route stage's layout up to legalization
-  (kit-trial-5) swapped 4,312 banned instances and repaired to setup
-  +74.5 ps and hold +12.0 ps at the raised capacitance.
 - `make signoff` has not been run end to end, so the README's figures come
   from the runs named above and not from one clean run. At the measured
   stage times it takes about 15 hours (the top's route stage, ECO round and
@@ -111,10 +115,16 @@ its repair 20 minutes, detailed route 151 minutes (11 passes); its ECO
 round at 10 threads 138 minutes (127 of them the 20-pass reroute), finish
 5 minutes, whole sign-off 62 minutes at 10 cores. The partition's
 fourth build: floorplan to clock tree 5 minutes, route stage 93 minutes, ECO
-round 57 minutes, finish 3 minutes, whole sign-off 15 minutes at 8 cores.
+round 57 minutes, finish 3 minutes, whole sign-off 15 minutes at 8 cores. The top's
+kit-update ECO took 207 minutes at 8 threads beside a sign-off run (182 of
+them the 20-pass reroute), and its sign-off 103 minutes at 6 cores. A top
+detailed route peaks at about 31 to 36 GB, so it is never run beside
+another one on this 47 GB machine, and a sign-off of the top beside it
+needs about 15 GB more.
 
 Signed off: the partition `pdu_group`, frozen (signoff-4) and kit update
-(signoff-kit-1), and the frozen top `dupion_pdu` (its signoff-4). Each
+(signoff-kit-1), and the top `dupion_pdu`, frozen (its signoff-4) and kit
+update (signoff-kit-top-1). Each
 sign-off ran on a layout built by make, but not in one clean `make signoff`
 run.
 
@@ -132,8 +142,9 @@ the four-state reset check, `signoff run --only lock,design,bench,mutants,covera
 at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
 prints one line per step and ends with `ci: N passed, N failed`. In a
-clean clone of commit 6f3da7d, run with an empty environment (`env -i`
-with PATH and an empty HOME only), it passed 9 of 9 in 11 minutes.
+clean clone of commit 8a5d393, run with an empty environment (`env -i`
+with PATH and an empty HOME only), it passed 9 of 9 in 16 minutes on a
+machine busy with two sign-off runs.
 
 Other targets:
 

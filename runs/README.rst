@@ -579,3 +579,23 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - IR 0.95% / 0.82%, 228.0 mW
      - dupion_pdu/kit_eco_1.rst
+   * - flat-eco-1
+     - both
+     - flat timing of the kit-update ECO (signoff-kit-top-1 and signoff-kit-1 netlists and parasitics at raised C), func and shift at slow and fast
+     - +65.8
+     - 0
+     - +8.3
+     - --
+     - --
+     - 0 unannotated nets
+     - dupion_pdu/kit_eco_1.rst
+   * - release-trial-2
+     - dupion_pdu
+     - ``signoff run signoff/dupion_pdu.toml --release`` on finish-4 from a clean clone of 8a5d393 with the working build folder (5 cores, 117 min): SIGNOFF PASS, 29 checks
+     - +67.1
+     - 0
+     - +8.2
+     - --
+     - 0
+     - 226.5 mW
+     - dupion_pdu/kit_eco_1.rst

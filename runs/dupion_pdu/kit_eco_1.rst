@@ -114,3 +114,22 @@ Checks passed                         29                   30
 The two mutants that survive in both runs change only the bank credit
 (specification, section Verification). runs/signoff.csv gained this run's
 top rows.
+
+Flat timing of the kit-update ECO (flat-eco-1), on signoff-kit-top-1's
+netlist and parasitics with the partition's signoff-kit-1 netlist and
+parasitics, all at the raised capacitance::
+
+    mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps  unannotated  seconds  result
+    func   slow          65.8          0.0         22.6          0.0            0      158  PASS
+    func   fast         309.8          0.0          8.3          0.0            0      161  PASS
+    shift  slow         520.3          0.0         33.4          0.0            0      122  PASS
+    shift  fast         552.9          0.0         10.8          0.0            0      122  PASS
+
+The frozen top's release bars were run from a clean clone of commit
+8a5d393 whose build folder was this build's (release-trial-2, ``signoff
+run signoff/dupion_pdu.toml --release -j 5 --out
+build/signoff/release-dupion_pdu``, 117 minutes beside the ECO sign-off)::
+
+    SIGNOFF PASS dupion_pdu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The kit-update ECO's release bars were not run.

@@ -34,8 +34,8 @@ rests on the kit's typical-only SRAM models and is an estimate.
 
 | Target | Limit | Frozen build | Kit update | Run |
 |---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +67.1 ps; flat +67.1 ps | partition +14.4 ps; top +65.8 ps | signoff-4 (both levels), flat-4; signoff-kit-1, signoff-kit-top-1 |
-| Hold | 0 ps, every corner | partition +6.8 ps; top +8.2 ps at FF; flat +8.2 ps | partition +7.25 ps; top +8.3 ps at FF | signoff-4 (both levels), flat-4; signoff-kit-1, signoff-kit-top-1 |
+| Core clock, setup | 850 MHz at SS | partition +24.8 ps; top +67.1 ps; flat +67.1 ps | partition +14.4 ps; top +65.8 ps; flat +65.8 ps | signoff-4 (both levels), flat-4; signoff-kit-1, signoff-kit-top-1, flat-eco-1 |
+| Hold | 0 ps, every corner | partition +6.8 ps; top +8.2 ps at FF; flat +8.2 ps | partition +7.25 ps; top +8.3 ps at FF; flat +8.3 ps | signoff-4 (both levels), flat-4; signoff-kit-1, signoff-kit-top-1, flat-eco-1 |
 | Throughput | 1 packet per cycle | 1.0 | 1.0 | bench `test=workload` |
 | Header latency | at most 13 cycles | 9 | 9 | bench `test=latency` |
 | Release to reclaimable | at most 5 cycles | 4 | 4 | bench `test=latency` |
@@ -85,8 +85,8 @@ Closed:
   signoff-kit-top-1 (30 checks) at 10% more M1-M7 capacitance, against the
   partition's kit-update views, with 0 banned instances (4,312 in the
   frozen layout), ports, pins, pin order and outline unchanged and macros
-  unmoved. Scan shift through 40 chains and the SLVT share pass on its
-  layout, and the floorplan check fails only the top's logic utilization
+  unmoved. Flat timing at the raised capacitance (flat-eco-1), scan shift
+  through 40 chains and the SLVT share pass on its layout, and the floorplan check fails only the top's logic utilization
   (`runs/dupion_pdu/kit_eco_1.rst`).
 - Hand-off views: `make handoff` writes GDS, LEF, Liberty for SS, TT and
   FF, netlist, SPEF and SDC for `func` and `shift` of both levels, frozen
@@ -106,8 +106,10 @@ Open (the first is the row of `signoff/pending`, with its figures):
   stage times it takes about 15 hours (the top's route stage, ECO round and
   kit ECO each route the whole top, about 2 to 2.5 hours apiece), longer
   than a working session on this machine. Release 1.0 is not made. The
-  partition's release bars pass (`signoff run signoff/pdu_group.toml
-  --release`, release-trial-1, from a working checkout).
+  release bars pass for the partition (`signoff run signoff/pdu_group.toml
+  --release`, release-trial-1, from a working checkout) and for the frozen
+  top (release-trial-2, from a clean clone of commit 8a5d393 with the
+  working build folder). Those of the kit-update builds were not run.
 
 Stage times of the top's second build at 8 threads on a shared machine:
 floorplan and placement 18 minutes, clock tree 17 minutes, global route and

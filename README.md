@@ -13,8 +13,9 @@ with 28 SRAMs in all.
 ![Routed top level](runs/dupion_pdu_final.png)
 
 The routed top (finish-4): four partitions (drawn as their abstracts)
-around the spine, P3 raised over the fuse keep-out at the southeast corner. The routed
-partition is in `runs/pdu_group_final.png`, and both placed levels in
+around the spine, P3 raised over the fuse keep-out at the southeast corner. The kit-update top
+is in `runs/dupion_pdu_kit_final.png`, the routed partition in
+`runs/pdu_group_final.png`, and both placed levels in
 `runs/*_place.png`.
 
 ## Targets

@@ -34,17 +34,9 @@ bench:
 test:
 	scripts/ci_test.sh
 
-# Every level to GDS, then the sign-off runs and the project's own checks.
-# The partition is finished first, in a make of its own, so that the top is
-# built against views of the finished partition: in a single make from a
-# clean checkout the view stage would be chosen before 6_final.odb exists.
-#
-# The kit update starts from the frozen final databases whatever their
-# sign-off said, so a frozen miss is reported at the end.
+# Every level to GDS, then the sign-off runs and the project's own checks,
+# and the kit update's ECO with its sign-off (scripts/signoff_build.sh). The
+# kit update starts from the frozen final databases whatever their sign-off
+# said, so a frozen miss is reported at the end.
 signoff:
-	$(MAKE) finish-pdu_group
-	$(MAKE) finish-dupion_pdu PARTITION_VIEW_STAGE=6_final
-	status=0; \
-	PARTITION_VIEW_STAGE=6_final scripts/signoff_all.sh || status=1; \
-	$(MAKE) signoff-eco PARTITION_VIEW_STAGE=6_final || status=1; \
-	exit $$status
+	scripts/signoff_build.sh

@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# make signoff: both levels to GDS with their sign-off runs and own checks, then the kit update
+set -u
+cd "$(dirname "$0")/.."
+log_dir=build/signoff-build
+mkdir -p "$log_dir"
+results=$log_dir/results.txt
+: > "$results"
+
+# The top is built against the finished partition's views.
+export PARTITION_VIEW_STAGE=6_final
+
+# Thread counts
+# They are fixed, since the detailed router's result depends on them. The
+# partition's work runs beside the top's build. A top detailed route takes
+# most of the machine's memory, so nothing else heavy runs beside it, and
+# the top's sign-off runs wait until it ends.
+partition_cores=12
+synth_cores=2
+top_cores=11
+side_cores=4
+alone_cores=14
+
+step() {
+  local name=$1
+  shift
+  echo "== $(date -u '+%F %T') $name: $*"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    echo "pass $name" >> "$results"
+    echo "-- $(date -u '+%F %T') $name: pass"
+  else
+    echo "FAIL $name" >> "$results"
+    echo "-- $(date -u '+%F %T') $name: FAIL"
+    tail -5 "$log_dir/$name.log"
+    return 1
+  fi
+}
+
+finish() {
+  grep '^FAIL' "$results" | sed 's/^FAIL/failed:/'
+  echo "signoff: $(grep -c '^pass' "$results") passed, $(grep -c '^FAIL' "$results") failed"
+  ! grep -q '^FAIL' "$results"
+  exit $?
+}
+
+group=build/pdu_group/6_final.odb
+top=build/dupion_pdu/6_final.odb
+kit_group=build/eco/pdu_group/6_final.odb
+kit_top=build/eco/dupion_pdu/6_final.odb
+banned=build/eco/kit/banned_cells.txt
+
+# Partition, and the top's synthesis beside it
+step synth-dupion_pdu make synth-dupion_pdu NUM_CORES=$synth_cores &
+synth_job=$!
+step build-pdu_group make finish-pdu_group NUM_CORES=$partition_cores
+group_status=$?
+wait $synth_job
+synth_status=$?
+[ $group_status -eq 0 ] && [ $synth_status -eq 0 ] || finish
+
+# Partition sign-off, own checks and kit update, beside the top's build.
+# Each level's sign-off runs before the top's, whose levels check reads it.
+(
+  step signoff-pdu_group signoff run signoff/pdu_group.toml -j $side_cores --release --record
+  step floorplan-pdu_group make check-floorplan-pdu_group CHECK_DB=$group
+  step scan-pdu_group make scan-pdu_group
+  step xcheck-netlist make xcheck-netlist
+  step build-kit-pdu_group make finish-kit-pdu_group views-kit-pdu_group NUM_CORES=$side_cores || exit 1
+  step signoff-pdu_group_eco signoff run signoff/pdu_group_eco.toml -j $side_cores --release --record
+  step banned-pdu_group openroad -python -exit scripts/count_banned.py --db $kit_group --banned $banned
+  step macros-pdu_group openroad -python -exit scripts/compare_macros.py --start $group --db $kit_group
+  step floorplan-pdu_group_eco make check-floorplan-pdu_group CHECK_DB=$kit_group
+  step scan-pdu_group_eco env SCAN_BUILD=build/scan-eco SCAN_GROUP_ODB=$kit_group scripts/scan_shift.sh group final
+) &
+side_job=$!
+step build-dupion_pdu make finish-dupion_pdu NUM_CORES=$top_cores
+top_status=$?
+wait $side_job
+side_status=$?
+[ $top_status -eq 0 ] || finish
+
+# Top sign-off and own checks on the frozen layouts
+step signoff-dupion_pdu signoff run signoff/dupion_pdu.toml -j $alone_cores --release --record
+step floorplan-dupion_pdu make check-floorplan-dupion_pdu TOP_CHECK_DB=$top
+step scan-dupion_pdu make scan-dupion_pdu
+step flat-timing make flat-timing
+step slvt-share make slvt-share SLVT_DBS="$group $top"
+
+# Kit update of the top, its sign-off and own checks
+[ $side_status -eq 0 ] || finish
+step build-kit-dupion_pdu make finish-kit-dupion_pdu NUM_CORES=$alone_cores || finish
+step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $alone_cores --release --record
+step banned-dupion_pdu openroad -python -exit scripts/count_banned.py --db $kit_top --banned $banned
+step macros-dupion_pdu openroad -python -exit scripts/compare_macros.py --start $top --db $kit_top
+step floorplan-dupion_pdu_eco make check-floorplan-dupion_pdu TOP_CHECK_DB=$kit_top
+step scan-dupion_pdu_eco env SCAN_BUILD=build/scan-eco SCAN_GROUP_ODB=$kit_group SCAN_TOP_ODB=$kit_top \
+  scripts/scan_shift.sh top final
+step slvt-share-eco make slvt-share SLVT_DBS="$kit_group $kit_top"
+
+# Flat timing on the kit sign-off's netlists and its parasitics at the
+# raised capacitance
+eco_signoff=build/signoff
+step flat-timing-eco env FLAT_OUT=build/flat/eco \
+  FLAT_TOP_NETLIST=$eco_signoff/dupion_pdu_eco/layout/final.v \
+  FLAT_PARTITION_NETLIST=$eco_signoff/pdu_group_eco/layout/final.v \
+  FLAT_TOP_SPEF=$eco_signoff/dupion_pdu_eco/parasitics/@CORNER@.spef \
+  FLAT_PARTITION_SPEF=$eco_signoff/pdu_group_eco/parasitics/@CORNER@.spef \
+  FLAT_SOURCE=signoff scripts/flat_timing.sh
+
+finish

@@ -5,6 +5,7 @@
 #                 kit update's ECO of both levels with its sign-off runs
 # make handoff    hand-off views of both levels, frozen and kit update
 # make model      protocol model checks (outside CI)
+# make formal-credit  the arbiter's slot credit proof (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -23,6 +24,7 @@ export FLOW_HOME
 -include tests/scan/scan.mk
 -include tests/flat/flat.mk
 -include tests/targets/targets.mk
+-include tests/formal/formal.mk
 
 .PHONY: test bench early check-floorplan signoff
 

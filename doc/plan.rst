@@ -392,15 +392,23 @@ beat 1 on the next edge, unless both writers sent beat 1 together, and then
 the port goes to each writer in turn. The ``latency`` run drives both
 writers of each partition at once so that such ties happen.
 
-The top's draw has two mutants that no run catches, and we believe no
-output can show them after a reset. Both change a writer bank's slot credit
-in the arbiter: one lowers the margin test from three credits to one, and
-the other holds bit 2 of one bank's credit at 1. At the configured sizes
-each bank's credit is 64 less the occupancies of its four clusters, because
-both are set by the same reset and change on the same claim and done
-report. A credit of 1 or 2 therefore means that every cluster of the bank
-holds at least 14 headers, which already fails the preference test of at most 13 queued,
-and a credit of 0 means that all four queues are full, which already makes
-them ineligible. This is an argument from the RTL and has not been proved
-by a tool. The sign-off's own proof starts from all zeros without a reset,
-where the relation does not hold, so it keeps them as survivors.
+The top's draw has two mutants that no run catches, and a proof of the
+arbiter shows that neither can change its outputs after a reset. Both change a writer bank's slot
+credit as one cluster sees it: one lowers the margin test from three credits
+to one, and the other holds bit 2 of the credit at 1 where the cluster tests
+it for zero. A k-induction proof of the arbiter alone (``make
+formal-credit``, SymbiYosys with z3) shows that from the first reset each
+bank's credit is 64 less the occupancies of its four clusters and no
+occupancy exceeds 16. So a cluster with at most 13 queued always sees the
+margin of three credits, and a cluster below the queue depth always sees a
+credit. Each test enters the cluster's eligibility or preference only in an
+AND with that occupancy term, and each mutant can only turn a false test
+true, so both terms are the same as in the RTL.
+
+The proof assumes only that a done report names a cluster holding a header
+claimed since the last reset and not yet reported, and leaves every other
+input free, reset included. It does not cover the partitions' side of that
+assumption, the top around the arbiter, or the state before the first
+reset. The sign-off's own proof starts there, from all zeros without a
+reset, where the relation does not hold, so it keeps the two as survivors.
+The same proof fails on a copy whose done report returns no credit.

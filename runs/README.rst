@@ -599,3 +599,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 226.5 mW
      - dupion_pdu/kit_eco_1.rst
+   * - formal-credit-1
+     - dupion_pdu
+     - ``make formal-credit``: k-induction of the arbiter's slot credits from reset (SymbiYosys, smtbmc z3, depth 2): PASS in 452 s; the same proof on a copy whose done report returns no credit: FAIL on ``g_bank[6].credit_total``, as required, in 246 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the top's two surviving mutants cannot change the arbiter's outputs after a reset
+     - specification, section Verification

@@ -51,7 +51,7 @@ rests on the kit's typical-only SRAM models and is an estimate.
 | Banned instances | 0 after the kit update | partition 2,512, top 4,312 (frozen) | 0 at both levels | count_banned on the final layouts |
 | Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 151,007 | eco-4, finish-4; kit-eco-1, kit-eco-top-1 |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 99.5% and 99.3% | same RTL | signoff-4, CI |
-| Mutants | 26 of 30, 14 of 20 control | top 28 and 20, partition 30 and 20 (the top's 2 survivors change only the bank credit, which no output shows after a reset: specification, section Verification) | same RTL | mutants-tb, function-tb, CI |
+| Mutants | 26 of 30, 14 of 20 control | top 28 and 20, partition 30 and 20 (the top's 2 survivors change only a bank credit test, which a proof of the arbiter, `make formal-credit`, shows cannot change its outputs after a reset: specification, section Verification) | same RTL | mutants-tb, function-tb, CI |
 
 ## Status
 
@@ -136,7 +136,8 @@ run.
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform, Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `make model`
-also uses the Debian package `rumur`, which it installs when missing.
+also uses the Debian package `rumur`, which it installs when missing, and
+`make formal-credit` uses SymbiYosys and z3.
 
 ## Testing
 
@@ -155,8 +156,9 @@ Other targets:
 |---|---|
 | `make place-pdu_group`, `make place-dupion_pdu` | synthesis to placement of a level |
 | `make model` | the Murphi models of the claim protocol and the tag pipeline |
+| `make formal-credit` | the k-induction proof of the arbiter's slot credits, and the same proof on a planted fault (about 15 minutes, outside CI) |
 | `make xcheck-rtl`, `make xcheck-netlist` | four-state reset simulation in Icarus |
-| `make signoff` | every level to GDS and the sign-off runs, then the kit update's ECO of both levels and its sign-off (hours, outside CI) |
+| `make signoff` | every level to GDS with the sign-off runs under the release bars and the own checks, then the kit update's ECO of both levels with the same; the partition's sign-off and kit update run beside the top's build (about 14 hours, outside CI) |
 | `make signoff-eco` | the kit update's ECO and sign-off alone, from the frozen final databases |
 | `make handoff` | hand-off views of both levels, frozen and kit update (`make handoff-frozen`, `make handoff-eco`) |
 

@@ -3,6 +3,7 @@
 # make test       what CI runs (README: Testing)
 # make signoff    every level from RTL to GDS, then the sign-off runs, and the
 #                 kit update's ECO of both levels with its sign-off runs
+# make release    the release bars on the signed-off layouts
 # make handoff    hand-off views of both levels, frozen and kit update
 # make model      protocol model checks (outside CI)
 # make formal-credit  the arbiter's slot credit proof (outside CI)
@@ -26,7 +27,7 @@ export FLOW_HOME
 -include tests/targets/targets.mk
 -include tests/formal/formal.mk
 
-.PHONY: test bench early check-floorplan signoff
+.PHONY: test bench early check-floorplan signoff release
 
 # Function of both levels: lock, design, testbench and mutants
 bench:
@@ -42,3 +43,15 @@ test:
 # said, so a frozen miss is reported at the end.
 signoff:
 	scripts/signoff_build.sh
+
+# Release bars on the layouts that make signoff built and signed off, once
+# its runs/signoff.csv is committed: a release run compares the figures with
+# that record and fails on any open item.
+RELEASE_CORES ?= 14
+release:
+	status=0; \
+	for config in pdu_group dupion_pdu pdu_group_eco dupion_pdu_eco; do \
+		signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/release-$$config \
+			|| status=1; \
+	done; \
+	exit $$status

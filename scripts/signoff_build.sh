@@ -61,12 +61,12 @@ synth_status=$?
 # Partition sign-off, own checks and kit update, beside the top's build.
 # Each level's sign-off runs before the top's, whose levels check reads it.
 (
-  step signoff-pdu_group signoff run signoff/pdu_group.toml -j $side_cores --release --record
+  step signoff-pdu_group signoff run signoff/pdu_group.toml -j $side_cores --record
   step floorplan-pdu_group make check-floorplan-pdu_group CHECK_DB=$group
   step scan-pdu_group make scan-pdu_group
   step xcheck-netlist make xcheck-netlist
   step build-kit-pdu_group make finish-kit-pdu_group views-kit-pdu_group NUM_CORES=$side_cores || exit 1
-  step signoff-pdu_group_eco signoff run signoff/pdu_group_eco.toml -j $side_cores --release --record
+  step signoff-pdu_group_eco signoff run signoff/pdu_group_eco.toml -j $side_cores --record
   step banned-pdu_group openroad -python -exit scripts/count_banned.py --db $kit_group --banned $banned
   step macros-pdu_group openroad -python -exit scripts/compare_macros.py --start $group --db $kit_group
   step floorplan-pdu_group_eco make check-floorplan-pdu_group CHECK_DB=$kit_group
@@ -80,7 +80,7 @@ side_status=$?
 [ $top_status -eq 0 ] || finish
 
 # Top sign-off and own checks on the frozen layouts
-step signoff-dupion_pdu signoff run signoff/dupion_pdu.toml -j $alone_cores --release --record
+step signoff-dupion_pdu signoff run signoff/dupion_pdu.toml -j $alone_cores --record
 step floorplan-dupion_pdu make check-floorplan-dupion_pdu TOP_CHECK_DB=$top
 step scan-dupion_pdu make scan-dupion_pdu
 step flat-timing make flat-timing
@@ -89,7 +89,7 @@ step slvt-share make slvt-share SLVT_DBS="$group $top"
 # Kit update of the top, its sign-off and own checks
 [ $side_status -eq 0 ] || finish
 step build-kit-dupion_pdu make finish-kit-dupion_pdu NUM_CORES=$alone_cores || finish
-step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $alone_cores --release --record
+step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $alone_cores --record
 step banned-dupion_pdu openroad -python -exit scripts/count_banned.py --db $kit_top --banned $banned
 step macros-dupion_pdu openroad -python -exit scripts/compare_macros.py --start $top --db $kit_top
 step floorplan-dupion_pdu_eco make check-floorplan-dupion_pdu TOP_CHECK_DB=$kit_top

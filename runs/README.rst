@@ -609,3 +609,33 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - the top's two surviving mutants cannot change the arbiter's outputs after a reset
      - specification, section Verification
+   * - release-trial-3
+     - dupion_pdu
+     - ``signoff run signoff/dupion_pdu_eco.toml --release`` on kit-eco-top-1's layout from a clean clone of 2778b06 with the working build folder (3 cores, 198 min): SIGNOFF PASS, 31 checks
+     - +65.8
+     - 0
+     - +8.3
+     - --
+     - 0
+     - IR 0.949%, 228.0 mW
+     - make_signoff_1.rst
+   * - release-trial-4
+     - pdu_group
+     - ``signoff run signoff/pdu_group_eco.toml --release`` on kit-eco-1's layout from the same clone (3 cores, 41 min): SIGNOFF PASS, 30 checks
+     - +14.4
+     - 0
+     - +7.25
+     - --
+     - 0
+     - IR 0.246%, 44.3 mW
+     - make_signoff_1.rst
+   * - make-signoff-1, first session
+     - both
+     - ``make signoff`` in a clean clone of 2778b06, moved to 82bf894: partition to GDS, its sign-off (SIGNOFF PASS, 28 checks, 58 min at 2 cores, figures equal to its record), top through its clock tree; every database identical to the earlier builds'
+     - +24.8 (partition)
+     - 0
+     - +6.8 (partition)
+     - 0
+     - 0
+     - partition as in signoff-4
+     - make_signoff_1.rst

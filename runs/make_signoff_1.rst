@@ -1,0 +1,125 @@
+Clean make signoff, first run
+=============================
+
+``make signoff`` runs in a fresh clone with an empty build folder
+(make-signoff-1). It started at commit 2778b06 and is resumed by make at
+its stage databases, since the whole run takes longer than one working
+session on this machine. Every stage that had ended by the session's stop
+was kept. The one that was stopped reruns from its inputs.
+
+Plan of the run
+---------------
+
+The partition is built first, with the top's synthesis beside it. Then the
+partition's sign-off, own checks and kit update run at 4 threads beside the
+top's build at 11. The top's sign-off and its kit update come after, alone
+at 14 threads, because a top detailed route takes 31 to 36 GB of the
+machine's 47 GB. The partition's floorplan, placement, clock tree, route and
+finishing stages set 4 threads in their own scripts.
+
+First session
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - top synthesis
+     - 2
+     - 3 min
+     - pass
+   * - partition, synthesis to clock tree
+     - 12 in synthesis, then 4
+     - 9 min
+     - pass
+   * - partition route stage
+     - 4
+     - 2 h 13 min
+     - 0 router markers
+   * - partition ECO round
+     - 12
+     - 31 min
+     - pass
+   * - partition finish
+     - 4
+     - 1 min
+     - GDS written
+   * - partition sign-off, own checks
+     - 4
+     - --
+     - sign-off refused (see below); floorplan check, scan shift and
+       four-state reset pass
+   * - partition views, top floorplan and placement
+     - 11
+     - 17 min
+     - pass
+   * - top clock tree
+     - 11
+     - 26 min
+     - pass
+   * - top route stage
+     - 11
+     - --
+     - stopped at its start
+
+The sign-off steps failed at once. The first version of the script asked
+for the release bars and the record in one run, and the sign-off command
+refuses that::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Commit 82bf894 fixes it. ``make signoff`` now writes the record in each
+sign-off run, and ``make release`` applies the release bars afterwards. It
+changes no input of any stage, so the clone was moved to that commit and the
+stages already built stay valid. The partition's sign-off was then run in
+the clone with the command that ``make signoff`` now uses, at 2 cores
+(58 min)::
+
+    SIGNOFF PASS pdu_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the ones already in ``runs/signoff.csv`` (setup +24.8 ps,
+hold +6.75 ps, IR 0.232%), so the record it wrote left the file unchanged.
+``make signoff`` runs this step again when it resumes.
+
+The top's route stage was stopped when it started. It could not have ended
+before the session's stop, and with the partition's kit update and two
+sign-off runs beside it the machine would have run out of memory.
+
+Same layouts as the earlier builds
+----------------------------------
+
+Each database of the run so far is identical, byte for byte, to the one
+that the earlier builds made from the same scripts: the partition's route,
+ECO and final databases, its DEF and netlist, its three timing views and
+LEF, and the top's netlist, floorplan, placement and clock tree. The
+partition's ECO round ran at 12 threads here and at 4 before, and the top's
+clock tree at 11 here and at 8 before, so the result does not depend on the
+thread count. The partition's GDS differs only in the time stamps of its
+library record and its 129 structure records.
+
+Release bars of the kit-update builds
+-------------------------------------
+
+While the clean run went on, the release bars of both kit-update builds
+ran from a clean clone of 2778b06 whose build folder was a link to the
+working build, on the layouts that signoff-kit-1 and signoff-kit-top-1
+signed off. Both pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Cores, time
+     - Verdict
+   * - release-trial-3
+     - ``signoff run signoff/dupion_pdu_eco.toml --release``
+     - 3, 198 min
+     - SIGNOFF PASS, 31 checks
+   * - release-trial-4
+     - ``signoff run signoff/pdu_group_eco.toml --release``
+     - 3, 41 min
+     - SIGNOFF PASS, 30 checks

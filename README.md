@@ -102,15 +102,19 @@ Open (the first is the row of `signoff/pending`, with its figures):
   register clock slew read 105 ps at SS and 100 ps at FF against 60 ps at
   typical, so it was not taken into the flow
   (`runs/dupion_pdu/closure_trials.rst`).
-- `make signoff` has not been run end to end, so the README's figures come
-  from the runs named above and not from one clean run. At the measured
-  stage times it takes about 15 hours (the top's route stage, ECO round and
-  kit ECO each route the whole top, about 2 to 2.5 hours apiece), longer
-  than a working session on this machine. Release 1.0 is not made. The
-  release bars pass for the partition (`signoff run signoff/pdu_group.toml
-  --release`, release-trial-1, from a working checkout) and for the frozen
-  top (release-trial-2, from a clean clone of commit 8a5d393 with the
-  working build folder). Those of the kit-update builds were not run.
+- `make signoff` has not yet run end to end, so the README's figures come
+  from the runs named above. Its first clean run (make-signoff-1: a fresh
+  clone of commit 2778b06 with an empty build folder, moved to 82bf894
+  before its sign-off steps, which changes no stage input) has built the
+  partition to GDS and signed it off (SIGNOFF PASS, 28 checks), and built
+  the top through its clock tree. Every database so far is identical to
+  the earlier builds'. The run takes about 14 hours, longer than a working
+  session on this machine, and make resumes it at the top's route stage
+  (`runs/make_signoff_1.rst`). Release 1.0 is not made. The release bars
+  pass on the layouts signed off before for all four builds: the partition
+  (release-trial-1, from a working checkout), the frozen top
+  (release-trial-2) and both kit-update builds (release-trial-3 and 4),
+  the last three from a clean clone with the working build folder.
 
 Stage times of the top's second build at 8 threads on a shared machine:
 floorplan and placement 18 minutes, clock tree 17 minutes, global route and

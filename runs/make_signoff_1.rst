@@ -64,6 +64,10 @@ First session
      - 11
      - --
      - stopped at its start
+   * - partition kit update: ECO, finish, views
+     - 4
+     - 1 h 43 min
+     - 0 banned instances, macros unmoved, floorplan check passes
 
 The sign-off steps failed at once. The first version of the script asked
 for the release bars and the record in one run, and the sign-off command
@@ -82,7 +86,11 @@ the clone with the command that ``make signoff`` now uses, at 2 cores
 
 Its figures are the ones already in ``runs/signoff.csv`` (setup +24.8 ps,
 hold +6.75 ps, IR 0.232%), so the record it wrote left the file unchanged.
-``make signoff`` runs this step again when it resumes.
+``make signoff`` runs this step again when it resumes. The partition's
+release bars then passed in the clone on the same layout (8 cores,
+14 min)::
+
+    SIGNOFF PASS pdu_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The top's route stage was stopped when it started. It could not have ended
 before the session's stop, and with the partition's kit update and two
@@ -94,10 +102,11 @@ Same layouts as the earlier builds
 Each database of the run so far is identical, byte for byte, to the one
 that the earlier builds made from the same scripts: the partition's route,
 ECO and final databases, its DEF and netlist, its three timing views and
-LEF, and the top's netlist, floorplan, placement and clock tree. The
-partition's ECO round ran at 12 threads here and at 4 before, and the top's
-clock tree at 11 here and at 8 before, so the result does not depend on the
-thread count. The partition's GDS differs only in the time stamps of its
+LEF, its kit update's ECO and final databases, DEF and netlist, and the
+top's netlist, floorplan, placement and clock tree. The partition's ECO
+round ran at 12 threads here and at 4 before, its kit update at 4 here and
+at 8 before, and the top's clock tree at 11 here and at 8 before, so the
+result does not depend on the thread count. The partition's GDS differs only in the time stamps of its
 library record and its 129 structure records.
 
 Release bars of the kit-update builds

@@ -631,7 +631,7 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - make_signoff_1.rst
    * - make-signoff-1, first session
      - both
-     - ``make signoff`` in a clean clone of 2778b06, moved to 82bf894: partition to GDS, its sign-off (SIGNOFF PASS, 28 checks, 58 min at 2 cores, figures equal to its record), top through its clock tree; every database identical to the earlier builds'
+     - ``make signoff`` in a clean clone of 2778b06, moved to 82bf894: partition to GDS, frozen and kit update, their sign-offs (SIGNOFF PASS, 28 and 29 checks, figures equal to the record) and release bars (29 and 30 checks), top through its clock tree; every database identical to the earlier builds'
      - +24.8 (partition)
      - 0
      - +6.8 (partition)

@@ -68,6 +68,14 @@ First session
      - 4
      - 1 h 43 min
      - 0 banned instances, macros unmoved, floorplan check passes
+   * - partition kit update's sign-off, by hand as below
+     - 10
+     - 14 min
+     - SIGNOFF PASS, 29 checks
+   * - partition kit update's release bars
+     - 12
+     - 11 min
+     - SIGNOFF PASS, 30 checks
 
 The sign-off steps failed at once. The first version of the script asked
 for the release bars and the record in one run, and the sign-off command
@@ -91,6 +99,16 @@ release bars then passed in the clone on the same layout (8 cores,
 14 min)::
 
     SIGNOFF PASS pdu_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The kit update's partition was signed off in the clone in the same way,
+with its record left unchanged, and its release bars passed::
+
+    SIGNOFF PASS pdu_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdu_group_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first invocation of ``make signoff`` ended after 4 h 41 min with 10
+steps passed and 3 failed: the two refused sign-off runs and the stopped
+top build. Its logs are kept in the clone's build folder.
 
 The top's route stage was stopped when it started. It could not have ended
 before the session's stop, and with the partition's kit update and two

@@ -106,8 +106,9 @@ Open (the first is the row of `signoff/pending`, with its figures):
   from the runs named above. Its first clean run (make-signoff-1: a fresh
   clone of commit 2778b06 with an empty build folder, moved to 82bf894
   before its sign-off steps, which changes no stage input) has built the
-  partition to GDS, frozen and kit update, and signed off both with their
-  release bars (SIGNOFF PASS at each), and built the top through its clock
+  partition to GDS, frozen and kit update, and both passed their sign-off
+  and release bars there (SIGNOFF PASS at each, run by hand with the
+  commands that make uses), and built the top through its clock
   tree. Every database so far is identical to
   the earlier builds'. The run takes about 14 hours, longer than a working
   session on this machine, and make resumes it at the top's route stage

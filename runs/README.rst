@@ -639,3 +639,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - partition as in signoff-4
      - make_signoff_1.rst
+   * - make-signoff-1, second session
+     - both
+     - ``make signoff`` resumed in the clean clone, moved to 338d47f: the partition's sign-offs again in the run itself (SIGNOFF PASS, 28 and 29 checks, records unchanged) with its own checks, and the top's route stage (2 h 47 min), ECO round (2 h 31 min) and finish at 11 threads; every top database identical to finish-4's; the top's sign-off stopped at the session's end
+     - +67.1 (top, as signoff-4)
+     - 0
+     - +8.2 (top, as signoff-4)
+     - 0
+     - 0
+     - top as finish-4
+     - make_signoff_1.rst

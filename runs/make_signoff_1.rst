@@ -114,6 +114,74 @@ The top's route stage was stopped when it started. It could not have ended
 before the session's stop, and with the partition's kit update and two
 sign-off runs beside it the machine would have run out of memory.
 
+Second session
+--------------
+
+The clone was moved to 338d47f, which changes only records and the
+README, and ``make signoff`` was invoked again. make found the partition's
+stages, its views and its kit update up to date and resumed the top at its
+route stage. The partition's sign-off runs and own checks ran again beside
+the top's build, as the script plans them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - partition and kit update, make
+     - --
+     - 4 s
+     - up to date
+   * - partition sign-off, ``--record``
+     - 4
+     - 29 min
+     - SIGNOFF PASS, 28 checks, record unchanged
+   * - partition floorplan check, scan shift, four-state reset
+     - 1
+     - 2 min
+     - pass
+   * - kit update's partition sign-off, ``--record``
+     - 4
+     - 37 min
+     - SIGNOFF PASS, 29 checks, record unchanged
+   * - kit update's partition: banned count, macros, floorplan check, scan
+       shift
+     - 1
+     - 1 min
+     - pass (0 banned instances, 0 of 6 macros moved)
+   * - top route stage
+     - 11
+     - 2 h 47 min
+     - 11 passes, 6 markers left for the ECO round
+   * - top ECO round
+     - 11
+     - 2 h 31 min
+     - 20-pass reroute, 3 markers left
+   * - top finish
+     - 11
+     - 11 min
+     - GDS written, the 3 marked supply stacks removed
+   * - top sign-off, ``--record``
+     - 14
+     - --
+     - stopped at the session's end, an hour short of its end
+
+The top's route, ECO and final databases, DEF and netlist are identical to
+those of route-5, eco-5 and finish-4, which the top's signoff-4 signed off.
+The router's marker counts after each pass match too (17,762 after the
+first pass of the route stage, 17,835 after the first pass of the ECO
+round's reroute). The top's GDS differs only in the time stamps of its
+library record and its 197 structure records, and its SPEF files only in
+the ``*DATE`` line.
+
+The partition's steps passed in this invocation of ``make signoff`` itself,
+so the results file of the run now holds every partition step as a pass.
+The stop of the session ends the top's sign-off. The next invocation
+starts it again, and then goes on to the top's own checks and its kit
+update.
+
 Same layouts as the earlier builds
 ----------------------------------
 

@@ -104,19 +104,19 @@ Open (the first is the row of `signoff/pending`, with its figures):
   (`runs/dupion_pdu/closure_trials.rst`).
 - `make signoff` has not yet run end to end, so the README's figures come
   from the runs named above. Its first clean run (make-signoff-1: a fresh
-  clone of commit 2778b06 with an empty build folder, moved to 82bf894
-  before its sign-off steps, which changes no stage input) has built the
-  partition to GDS, frozen and kit update, and both passed their sign-off
-  and release bars there (SIGNOFF PASS at each, run by hand with the
-  commands that make uses), and built the top through its clock
-  tree. Every database so far is identical to
-  the earlier builds'. The run takes about 14 hours, longer than a working
-  session on this machine, and make resumes it at the top's route stage
-  (`runs/make_signoff_1.rst`). Release 1.0 is not made. The release bars
-  pass on the layouts signed off before for all four builds: the partition
-  (release-trial-1, from a working checkout), the frozen top
-  (release-trial-2) and both kit-update builds (release-trial-3 and 4),
-  the last three from a clean clone with the working build folder.
+  clone of commit 2778b06 with an empty build folder, moved to 338d47f,
+  whose changes since touch no stage input) has built both levels to GDS.
+  The partition, frozen and kit update, passed its sign-off runs
+  (SIGNOFF PASS, 28 and 29 checks, records unchanged), its own checks and
+  its release bars there. The top's route, ECO and final databases are
+  identical to finish-4's, which its signoff-4 signed off. The top's
+  sign-off on them, its own checks and its kit update are still to run
+  in that clone (`runs/make_signoff_1.rst`), about 7 hours more. Release
+  1.0 is not made. The release bars pass on the layouts signed off before
+  for all four builds: the partition (release-trial-1, from a working
+  checkout), the frozen top (release-trial-2) and both kit-update builds
+  (release-trial-3 and 4), the last three from a clean clone with the
+  working build folder.
 
 Stage times of the top's second build at 8 threads on a shared machine:
 floorplan and placement 18 minutes, clock tree 17 minutes, global route and
@@ -152,9 +152,9 @@ the four-state reset check, `signoff run --only lock,design,bench,mutants,covera
 at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels and the floorplan check. It
 prints one line per step and ends with `ci: N passed, N failed`. In a
-clean clone of commit 8a5d393, run with an empty environment (`env -i`
-with PATH and an empty HOME only), it passed 9 of 9 in 16 minutes on a
-machine busy with two sign-off runs.
+clean clone of commit 338d47f, run with an empty environment (`env -i`
+with PATH and an empty HOME only), it passed 9 of 9 in 15 minutes beside
+a top detailed route at 11 threads.
 
 Other targets:
 

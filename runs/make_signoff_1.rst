@@ -178,9 +178,13 @@ the ``*DATE`` line.
 
 The partition's steps passed in this invocation of ``make signoff`` itself,
 so the results file of the run now holds every partition step as a pass.
-The stop of the session ends the top's sign-off. The next invocation
-starts it again, and then goes on to the top's own checks and its kit
-update.
+The stop of the session ends the top's sign-off. After this session the
+script runs the top's sign-off and own checks at 6 cores beside the top's
+kit update at 8 threads, in place of one after the other at 14, which
+saves about an hour. The kit update's first build ran the same way
+(kit-eco-top-1 beside a sign-off run). The change touches no stage input.
+The remaining steps run with the script's commands from the top's
+sign-off on.
 
 Same layouts as the earlier builds
 ----------------------------------

@@ -20,6 +20,8 @@ synth_cores=2
 top_cores=11
 side_cores=4
 alone_cores=14
+signoff_cores=6
+kit_cores=8
 
 step() {
   local name=$1
@@ -79,16 +81,26 @@ wait $side_job
 side_status=$?
 [ $top_status -eq 0 ] || finish
 
-# Top sign-off and own checks on the frozen layouts
-step signoff-dupion_pdu signoff run signoff/dupion_pdu.toml -j $alone_cores --record
-step floorplan-dupion_pdu make check-floorplan-dupion_pdu TOP_CHECK_DB=$top
-step scan-dupion_pdu make scan-dupion_pdu
-step flat-timing make flat-timing
-step slvt-share make slvt-share SLVT_DBS="$group $top"
+# Top sign-off and own checks on the frozen layouts, beside the top's kit
+# update. The kit update's reroute reaches its peak of about 36 GB in its
+# last passes, by which time the sign-off (about 15 GB) has ended.
+(
+  step signoff-dupion_pdu signoff run signoff/dupion_pdu.toml -j $signoff_cores --record
+  step floorplan-dupion_pdu make check-floorplan-dupion_pdu TOP_CHECK_DB=$top
+  step scan-dupion_pdu make scan-dupion_pdu
+  step flat-timing make flat-timing
+  step slvt-share make slvt-share SLVT_DBS="$group $top"
+) &
+frozen_job=$!
 
 # Kit update of the top, its sign-off and own checks
-[ $side_status -eq 0 ] || finish
-step build-kit-dupion_pdu make finish-kit-dupion_pdu NUM_CORES=$alone_cores || finish
+kit_status=1
+if [ $side_status -eq 0 ]; then
+  step build-kit-dupion_pdu make finish-kit-dupion_pdu NUM_CORES=$kit_cores
+  kit_status=$?
+fi
+wait $frozen_job
+[ $kit_status -eq 0 ] || finish
 step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $alone_cores --record
 step banned-dupion_pdu openroad -python -exit scripts/count_banned.py --db $kit_top --banned $banned
 step macros-dupion_pdu openroad -python -exit scripts/compare_macros.py --start $top --db $kit_top

@@ -164,7 +164,7 @@ Other targets:
 | `make model` | the Murphi models of the claim protocol and the tag pipeline |
 | `make formal-credit` | the k-induction proof of the arbiter's slot credits, and the same proof on a planted fault (about 15 minutes, outside CI) |
 | `make xcheck-rtl`, `make xcheck-netlist` | four-state reset simulation in Icarus |
-| `make signoff` | every level to GDS with the sign-off runs, which write `runs/signoff.csv`, and the own checks, then the kit update's ECO of both levels with the same; the partition's sign-off and kit update run beside the top's build (about 14 hours, outside CI) |
+| `make signoff` | every level to GDS with the sign-off runs, which write `runs/signoff.csv`, and the own checks, then the kit update's ECO of both levels with the same; the partition's sign-off and kit update run beside the top's build, and the top's sign-off beside its kit update (about 13 hours, outside CI) |
 | `make release` | the release bars (`signoff run --release`) of both levels, frozen and kit update, on the layouts that `make signoff` built, once its record is committed |
 | `make signoff-eco` | the kit update's ECO and sign-off alone, from the frozen final databases |
 | `make handoff` | hand-off views of both levels, frozen and kit update (`make handoff-frozen`, `make handoff-eco`) |

@@ -186,6 +186,30 @@ saves about an hour. The kit update's first build ran the same way
 The remaining steps run with the script's commands from the top's
 sign-off on.
 
+Three of the top's own checks need only its final database, so they were
+run by hand in the clone after the sign-off was stopped, with the script's
+commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time
+     - Result
+   * - floorplan check, ``make check-floorplan-dupion_pdu``
+     - 1 min
+     - fails only on the top's logic utilization, 34.48% against 52%
+       (the row in the pending list)
+   * - scan shift, ``make scan-dupion_pdu``
+     - 11 min
+     - ``SCAN PASS 40 chains, 1289 shift cycles``
+   * - SLVT share, ``make slvt-share``
+     - 1 min
+     - partition 16.08%, top 12.35%, no SLVT sequential instance
+
+Flat timing needs the top sign-off's parasitics and has not run on this
+build.
+
 Same layouts as the earlier builds
 ----------------------------------
 

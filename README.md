@@ -111,7 +111,7 @@ Open (the first is the row of `signoff/pending`, with its figures):
   its release bars there. The top's route, ECO and final databases are
   identical to finish-4's, which its signoff-4 signed off. The top's
   sign-off on them, its own checks and its kit update are still to run
-  in that clone (`runs/make_signoff_1.rst`), about 7 hours more. Release
+  in that clone (`runs/make_signoff_1.rst`), about 5 hours more. Release
   1.0 is not made. The release bars pass on the layouts signed off before
   for all four builds: the partition (release-trial-1, from a working
   checkout), the frozen top (release-trial-2) and both kit-update builds

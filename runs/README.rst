@@ -649,3 +649,13 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - top as finish-4
      - make_signoff_1.rst
+   * - make-signoff-1, third session
+     - both
+     - the clean clone moved to 57234cd, and the top's remaining steps run there with the script's commands: the top's sign-off at 6 cores (95 min, SIGNOFF PASS, 29 checks, record unchanged) beside its kit update at 8 threads (3 h 28 min, every database identical to kit-eco-top-1's), flat timing, the kit update's sign-off at 7 cores (104 min, SIGNOFF PASS, 30 checks, record unchanged), its own checks and flat timing; the top's release bars in the same clone (SIGNOFF PASS, 30 and 31 checks) and ``make handoff`` for all four builds
+     - +67.1 (top), +65.8 (kit top)
+     - 0
+     - +8.2 (top), +8.3 (kit top)
+     - 0
+     - 0
+     - top as finish-4, kit top as kit-eco-top-1
+     - make_signoff_1.rst

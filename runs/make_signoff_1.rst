@@ -210,6 +210,120 @@ commands:
 Flat timing needs the top sign-off's parasitics and has not run on this
 build.
 
+Third session
+-------------
+
+The clone was moved to 57234cd, which changes only records, the README and
+the script's thread plan. The top's remaining steps were then run in the
+clone with the script's own commands, in the script's order and at its
+thread counts (except the kit update's sign-off, at 7 cores in place of 14,
+so that its release bars could run beside it), in place of a third invocation of ``make signoff``, which
+would first have run the partition's two sign-offs again for about 70
+minutes. The top's sign-off ran at 6 cores beside the top's kit update at 8
+threads, as the script plans them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - top sign-off, ``signoff run signoff/dupion_pdu.toml -j 6 --record``
+     - 6
+     - 95 min
+     - SIGNOFF PASS, 29 checks, record unchanged
+   * - top flat timing, ``make flat-timing``
+     - 4, two corners at a time
+     - 6 min
+     - PASS: ``func`` +67.1 ps setup at slow, +8.2 ps hold at fast;
+       ``shift`` +522.3 ps and +8.9 ps; 0 unannotated nets
+   * - top kit update, ``make finish-kit-dupion_pdu NUM_CORES=8``
+     - 8
+     - 3 h 28 min
+     - 4,312 banned instances swapped to 0, 32 slew and 18 hold
+       buffers, 20-pass reroute left 1 marker and the finishing stage
+       removed its supply stack
+   * - kit update's top sign-off, ``signoff run signoff/dupion_pdu_eco.toml -j 7 --record``
+     - 7
+     - 1 h 44 min
+     - SIGNOFF PASS, 30 checks, record unchanged
+   * - kit update's top: banned count, macro comparison
+     - 1
+     - 1 min
+     - ``count_banned dupion_pdu: PASS (0 banned instances of 814243)``;
+       ``compare_macros: PASS (8 macros in the start, 0 differ)``
+   * - kit update's top floorplan check
+     - 1
+     - 1 min
+     - fails only on the top's logic utilization, 34.79% against 52%
+       (the row in the pending list)
+   * - kit update's top scan shift
+     - 1
+     - 11 min
+     - ``SCAN PASS 40 chains, 1289 shift cycles``
+   * - kit update's SLVT share
+     - 1
+     - 1 min
+     - partition 9.55%, top 10.69%, no SLVT sequential instance
+   * - kit update's flat timing, the script's ``flat-timing-eco`` command
+     - 4, two corners at a time
+     - 6 min
+     - PASS: ``func`` +65.8 ps setup at slow, +8.3 ps hold at fast;
+       ``shift`` +520.3 ps and +10.8 ps; 0 unannotated nets
+
+The top's sign-off line::
+
+    SIGNOFF PASS dupion_pdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the record in ``runs/signoff.csv`` (setup +67.1 ps, hold
++8.2 ps, power 226.48 mW, 53,584 timed endpoints), so the record it wrote
+left the file unchanged. The top's floorplan check, scan shift and SLVT
+share ran in the second session on the same final database.
+
+The kit update's top sign-off line::
+
+    SIGNOFF PASS dupion_pdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal the record too (setup +65.8 ps, hold +8.3 ps, power
+228.0 mW). The kit update's top ECO, final database, DEF and netlist are
+identical, byte for byte, to kit-eco-top-1's, and the router's marker
+count after each pass of the reroute matches it (17,831 after the first,
+1 after the last).
+
+Release bars and hand-off views
+-------------------------------
+
+The top's release bars ran in the same clone on the same layouts, each with
+its own output folder. The frozen top's ran beside the kit update's ECO,
+the kit update's beside its ``--record`` run, which wrote the same figures
+as the record it was compared with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Cores, time
+     - Verdict
+   * - ``signoff run signoff/dupion_pdu.toml --release -j 6 --out build/signoff/release-dupion_pdu``
+     - 6, 100 min
+     - ``SIGNOFF PASS dupion_pdu: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``signoff run signoff/dupion_pdu_eco.toml --release -j 7 --out build/signoff/release-dupion_pdu_eco``
+     - 7, 104 min
+     - ``SIGNOFF PASS dupion_pdu_eco: 31 passed; not applicable: antenna, rebuilt, faults``
+
+With the partition's two release bars from the first session, all four
+builds of make-signoff-1 pass their release bars. ``make handoff`` then
+wrote the hand-off views of all four builds in the clone (42 min at 2
+threads). Their netlists, LEF, Liberty and SDC equal those that the working
+build wrote from the same layouts. The GDS files differ only in their time
+stamps, and the SPEF files only in the ``*DATE`` line.
+
+Memory: the frozen top's release bars, the top's kit-update reroute and a CI run
+in a clean clone left 2.1 GB of the machine's 47 GB free at the worst
+minute (14:11), so the side runs were given a higher out-of-memory score
+than the reroute.
+
 Same layouts as the earlier builds
 ----------------------------------
 

@@ -207,8 +207,8 @@ commands:
      - 1 min
      - partition 16.08%, top 12.35%, no SLVT sequential instance
 
-Flat timing needs the top sign-off's parasitics and has not run on this
-build.
+Flat timing needs the top sign-off's parasitics, so in this session it did
+not run on this build. It ran in the third session.
 
 Third session
 -------------

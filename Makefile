@@ -1,10 +1,11 @@
 # Dupion-PDU build
 #
 # make test       what CI runs (README: Testing)
-# make signoff    every level from RTL to GDS, then the sign-off runs, and the
-#                 kit update's ECO of both levels with its sign-off runs
+# make signoff    every level from RTL to GDS, then the sign-off runs, the
+#                 kit update's ECO of both levels and its spare cells (release
+#                 1.1), each with its sign-off runs
 # make release    the release bars on the signed-off layouts
-# make handoff    hand-off views of both levels, frozen and kit update
+# make handoff    hand-off views of both levels: frozen, kit update and 1.1
 # make model      protocol model checks (outside CI)
 # make formal-credit  the arbiter's slot credit proof (outside CI)
 
@@ -14,6 +15,14 @@ SHELL := /bin/bash
 include flow/flow.mk
 # The stage scripts find the platform through the environment.
 export FLOW_HOME
+
+# The finishing scripts merge GDS with KLayout's Python module: the EDA
+# tools' Python first, then the first python3 on the PATH that imports it.
+ifeq ($(origin PYTHON_EXE),undefined)
+PYTHON_EXE := $(shell for python in /opt/eda/bin/python3 $$(type -ap python3); do \
+	"$$python" -c 'import klayout.db' 2>/dev/null && { echo "$$python"; break; }; done)
+endif
+export PYTHON_EXE
 -include flow/pdu_group/stages.mk
 -include flow/dupion_pdu/stages.mk
 -include murphi/model.mk
@@ -22,6 +31,7 @@ export FLOW_HOME
 -include flow/dupion_pdu/backend.mk
 -include flow/eco.mk
 -include flow/release.mk
+-include flow/spare.mk
 -include tests/scan/scan.mk
 -include tests/flat/flat.mk
 -include tests/targets/targets.mk
@@ -38,9 +48,10 @@ test:
 	scripts/ci_test.sh
 
 # Every level to GDS, then the sign-off runs and the project's own checks,
-# and the kit update's ECO with its sign-off (scripts/signoff_build.sh). The
-# kit update starts from the frozen final databases whatever their sign-off
-# said, so a frozen miss is reported at the end.
+# the kit update's ECO and the spare cells of release 1.1, each with its
+# sign-off (scripts/signoff_build.sh). The kit update starts from the frozen
+# final databases whatever their sign-off said, so a frozen miss is reported
+# at the end.
 signoff:
 	scripts/signoff_build.sh
 
@@ -50,7 +61,7 @@ signoff:
 RELEASE_CORES ?= 14
 release:
 	status=0; \
-	for config in pdu_group dupion_pdu pdu_group_eco dupion_pdu_eco; do \
+	for config in pdu_group dupion_pdu pdu_group_eco dupion_pdu_eco pdu_group_spare dupion_pdu_spare; do \
 		signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/release-$$config \
 			|| status=1; \
 	done; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# make signoff: both levels to GDS with their sign-off runs and own checks, then the kit update
+# make signoff: both levels to GDS with their sign-off runs and own checks, then the kit update and the spare cells
 set -u
 cd "$(dirname "$0")/.."
 log_dir=build/signoff-build
@@ -45,11 +45,16 @@ finish() {
   exit $?
 }
 
+# Tools and variables, before the first stage
+step preflight scripts/preflight.sh || finish
+
 group=build/pdu_group/6_final.odb
 top=build/dupion_pdu/6_final.odb
 kit_group=build/eco/pdu_group/6_final.odb
 kit_top=build/eco/dupion_pdu/6_final.odb
 banned=build/eco/kit/banned_cells.txt
+spare_group=build/spare/pdu_group/6_final.odb
+spare_top=build/spare/dupion_pdu/6_final.odb
 
 # Partition, and the top's synthesis beside it
 step synth-dupion_pdu make synth-dupion_pdu NUM_CORES=$synth_cores &
@@ -73,6 +78,14 @@ synth_status=$?
   step macros-pdu_group openroad -python -exit scripts/compare_macros.py --start $group --db $kit_group
   step floorplan-pdu_group_eco make check-floorplan-pdu_group CHECK_DB=$kit_group
   step scan-pdu_group_eco env SCAN_BUILD=build/scan-eco SCAN_GROUP_ODB=$kit_group scripts/scan_shift.sh group final
+
+  # Release 1.1 of the partition: spare cells on the kit update's layout
+  step build-spare-pdu_group make finish-spare-pdu_group views-spare-pdu_group NUM_CORES=$side_cores || exit 1
+  step signoff-pdu_group_spare signoff run signoff/pdu_group_spare.toml -j $side_cores --record
+  step banned-pdu_group_spare openroad -python -exit scripts/count_banned.py --db $spare_group --banned $banned
+  step macros-pdu_group_spare openroad -python -exit scripts/compare_macros.py --start $kit_group --db $spare_group
+  step floorplan-pdu_group_spare make check-floorplan-pdu_group CHECK_DB=$spare_group
+  step scan-pdu_group_spare env SCAN_BUILD=build/scan-spare SCAN_GROUP_ODB=$spare_group scripts/scan_shift.sh group final
 ) &
 side_job=$!
 step build-dupion_pdu make finish-dupion_pdu NUM_CORES=$top_cores
@@ -101,7 +114,17 @@ if [ $side_status -eq 0 ]; then
 fi
 wait $frozen_job
 [ $kit_status -eq 0 ] || finish
-step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $alone_cores --record
+
+# The kit update's sign-off beside the top's spare stage, whose
+# incremental route is far lighter than the kit update's reroute
+( step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $signoff_cores --record ) &
+kit_signoff_job=$!
+spare_status=1
+if [ $side_status -eq 0 ]; then
+  step build-spare-dupion_pdu make finish-spare-dupion_pdu NUM_CORES=$kit_cores
+  spare_status=$?
+fi
+wait $kit_signoff_job
 step banned-dupion_pdu openroad -python -exit scripts/count_banned.py --db $kit_top --banned $banned
 step macros-dupion_pdu openroad -python -exit scripts/compare_macros.py --start $top --db $kit_top
 step floorplan-dupion_pdu_eco make check-floorplan-dupion_pdu TOP_CHECK_DB=$kit_top
@@ -117,6 +140,22 @@ step flat-timing-eco env FLAT_OUT=build/flat/eco \
   FLAT_PARTITION_NETLIST=$eco_signoff/pdu_group_eco/layout/final.v \
   FLAT_TOP_SPEF=$eco_signoff/dupion_pdu_eco/parasitics/@CORNER@.spef \
   FLAT_PARTITION_SPEF=$eco_signoff/pdu_group_eco/parasitics/@CORNER@.spef \
+  FLAT_SOURCE=signoff scripts/flat_timing.sh
+
+# Release 1.1 of the top, its sign-off and own checks
+[ $spare_status -eq 0 ] || finish
+step signoff-dupion_pdu_spare signoff run signoff/dupion_pdu_spare.toml -j $alone_cores --record
+step banned-dupion_pdu_spare openroad -python -exit scripts/count_banned.py --db $spare_top --banned $banned
+step macros-dupion_pdu_spare openroad -python -exit scripts/compare_macros.py --start $kit_top --db $spare_top
+step floorplan-dupion_pdu_spare make check-floorplan-dupion_pdu TOP_CHECK_DB=$spare_top
+step scan-dupion_pdu_spare env SCAN_BUILD=build/scan-spare SCAN_GROUP_ODB=$spare_group SCAN_TOP_ODB=$spare_top \
+  scripts/scan_shift.sh top final
+step slvt-share-spare make slvt-share SLVT_DBS="$spare_group $spare_top"
+step flat-timing-spare env FLAT_OUT=build/flat/spare \
+  FLAT_TOP_NETLIST=$eco_signoff/dupion_pdu_spare/layout/final.v \
+  FLAT_PARTITION_NETLIST=$eco_signoff/pdu_group_spare/layout/final.v \
+  FLAT_TOP_SPEF=$eco_signoff/dupion_pdu_spare/parasitics/@CORNER@.spef \
+  FLAT_PARTITION_SPEF=$eco_signoff/pdu_group_spare/parasitics/@CORNER@.spef \
   FLAT_SOURCE=signoff scripts/flat_timing.sh
 
 finish

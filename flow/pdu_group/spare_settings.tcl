@@ -1,0 +1,35 @@
+# pdu_group spare-cell settings
+# They sit apart from settings.tcl, whose content every stage of release 1.0
+# is stamped with, so that the 1.0 build stays as it was.
+
+# mix of one group, as master and count
+# LVT only: SLVT is kept for timing repair, and no cell here is banned by the
+# kit update. The kit has no 2:1 mux, so the AO22 with one of the inverters
+# serves as one. The design's flops reset synchronously through their D
+# input, so a spare flop takes its reset through the AND2.
+set spare_mix {
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  INVx2_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads 8
+
+# grid
+# A tile with fewer logic cells than spare_min_cells gets no group, and the
+# stage fails when a logic cell lies farther than spare_reach from the
+# nearest group.
+set spare_pitch 36.0
+set spare_min_cells 100
+set spare_reach 32.0
+
+# threads
+# The detailed router's result depends on the thread count, so it is fixed.
+set spare_threads 4

@@ -19,6 +19,7 @@ partition_cores=12
 synth_cores=2
 top_cores=11
 side_cores=4
+frozen_side_cores=2
 alone_cores=14
 signoff_cores=6
 kit_cores=8
@@ -65,33 +66,45 @@ wait $synth_job
 synth_status=$?
 [ $group_status -eq 0 ] && [ $synth_status -eq 0 ] || finish
 
-# Partition sign-off, own checks and kit update, beside the top's build.
-# Each level's sign-off runs before the top's, whose levels check reads it.
+# Partition sign-off, own checks, kit update and spare cells, beside the
+# top's build. Each level's sign-off runs before the top's, whose levels
+# check reads it. The kit update and the spare cells go first, since the
+# top's kit update and spare stage wait for their views, and their
+# sign-offs run beside the next build.
 (
-  step signoff-pdu_group signoff run signoff/pdu_group.toml -j $side_cores --record
+  step signoff-pdu_group signoff run signoff/pdu_group.toml -j $frozen_side_cores --record
   step floorplan-pdu_group make check-floorplan-pdu_group CHECK_DB=$group
   step scan-pdu_group make scan-pdu_group
   step xcheck-netlist make xcheck-netlist
+) &
+frozen_side_job=$!
+(
   step build-kit-pdu_group make finish-kit-pdu_group views-kit-pdu_group NUM_CORES=$side_cores || exit 1
+
+  # Release 1.1 of the partition: spare cells on the kit update's layout
+  (
+    step build-spare-pdu_group make finish-spare-pdu_group views-spare-pdu_group NUM_CORES=$side_cores || exit 0
+    step signoff-pdu_group_spare signoff run signoff/pdu_group_spare.toml -j $side_cores --record
+    step banned-pdu_group_spare openroad -python -exit scripts/count_banned.py --db $spare_group --banned $banned
+    step macros-pdu_group_spare openroad -python -exit scripts/compare_macros.py --start $kit_group --db $spare_group
+    step floorplan-pdu_group_spare make check-floorplan-pdu_group CHECK_DB=$spare_group
+    step scan-pdu_group_spare env SCAN_BUILD=build/scan-spare SCAN_GROUP_ODB=$spare_group scripts/scan_shift.sh group final
+  ) &
+  spare_side_job=$!
+
   step signoff-pdu_group_eco signoff run signoff/pdu_group_eco.toml -j $side_cores --record
   step banned-pdu_group openroad -python -exit scripts/count_banned.py --db $kit_group --banned $banned
   step macros-pdu_group openroad -python -exit scripts/compare_macros.py --start $group --db $kit_group
   step floorplan-pdu_group_eco make check-floorplan-pdu_group CHECK_DB=$kit_group
   step scan-pdu_group_eco env SCAN_BUILD=build/scan-eco SCAN_GROUP_ODB=$kit_group scripts/scan_shift.sh group final
-
-  # Release 1.1 of the partition: spare cells on the kit update's layout
-  step build-spare-pdu_group make finish-spare-pdu_group views-spare-pdu_group NUM_CORES=$side_cores || exit 1
-  step signoff-pdu_group_spare signoff run signoff/pdu_group_spare.toml -j $side_cores --record
-  step banned-pdu_group_spare openroad -python -exit scripts/count_banned.py --db $spare_group --banned $banned
-  step macros-pdu_group_spare openroad -python -exit scripts/compare_macros.py --start $kit_group --db $spare_group
-  step floorplan-pdu_group_spare make check-floorplan-pdu_group CHECK_DB=$spare_group
-  step scan-pdu_group_spare env SCAN_BUILD=build/scan-spare SCAN_GROUP_ODB=$spare_group scripts/scan_shift.sh group final
+  wait $spare_side_job
 ) &
 side_job=$!
 step build-dupion_pdu make finish-dupion_pdu NUM_CORES=$top_cores
 top_status=$?
 wait $side_job
 side_status=$?
+wait $frozen_side_job
 [ $top_status -eq 0 ] || finish
 
 # Top sign-off and own checks on the frozen layouts, beside the top's kit
@@ -120,7 +133,7 @@ wait $frozen_job
 ( step signoff-dupion_pdu_eco signoff run signoff/dupion_pdu_eco.toml -j $signoff_cores --record ) &
 kit_signoff_job=$!
 spare_status=1
-if [ $side_status -eq 0 ]; then
+if grep -q '^pass build-spare-pdu_group$' "$results"; then
   step build-spare-dupion_pdu make finish-spare-dupion_pdu NUM_CORES=$kit_cores
   spare_status=$?
 fi

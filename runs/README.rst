@@ -659,3 +659,23 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - top as finish-4, kit top as kit-eco-top-1
      - make_signoff_1.rst
+   * - release 1.0
+     - both
+     - release of make-signoff-1's four builds at 57234cd, whose sign-offs (28, 29, 29 and 30 checks) and release bars (29, 30, 30 and 31 checks) give SIGNOFF PASS, with hand-off views of all four
+     - +67.1 (top), +65.8 (kit top)
+     - 0
+     - +8.2 (top), +8.3 (kit top)
+     - --
+     - 0
+     - 151,797 cells frozen, 152,007 kit update
+     - release_1_0.rst
+
+Pictures
+--------
+
+``dupion_pdu_final.png`` is the routed top (finish-4) and
+``dupion_pdu_kit_final.png`` the kit-update top. ``pdu_group_final.png`` is
+the routed partition, and ``dupion_pdu_place.png`` and
+``pdu_group_place.png`` show both levels placed.
+
+``dupion_pdu_final_small.png`` is a scaled copy of ``dupion_pdu_final.png``, area-averaged from 1600 x 1365 to 480 x 410 pixels with KLayout's Python module (``klayout.lay.PixelBuffer`` under /opt/eda/bin/python3).

@@ -36,6 +36,7 @@ export PYTHON_EXE
 -include tests/flat/flat.mk
 -include tests/targets/targets.mk
 -include tests/formal/formal.mk
+-include tests/done_check/done_check.mk
 
 .PHONY: test bench early check-floorplan signoff release
 

@@ -372,6 +372,88 @@ AXI-domain flops chain 39, so no chain changes clock. No chain ends on a
 reset synchronizer's first stage. SDFH has only an inverting output, so chains
 of odd length come out inverted. Clock gates take ``scan_en`` on SE.
 
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to the kit update's layouts of both levels, so
+that a later functional fix can be wired in metal without new base layers.
+The cells are grouped, and every group holds the same mix. It is chosen so
+that a fix of a few gates can be built from one group: two-input NAND and
+NOR gates build any small function, an AND-OR and an OR-AND add a term to
+an existing condition, an XOR serves a compare or a parity, and the AO22
+with one of the inverters makes the 2:1 mux that the kit does not have. The
+buffer drives a wire that a fix adds across a group's reach. The design's
+flops are SDFH scan flops that reset synchronously through their D logic,
+so a spare flop takes its reset through the AND2.
+
+==================  =====  ======================================================
+Cell                Count  Use
+==================  =====  ======================================================
+NAND2x1             2      any small function
+NOR2x1              2      any small function
+INVx2               2      inversion, mux select
+AND2x2              1      an added condition, a spare flop's reset
+AO21x1              1      a term added to an AND-OR condition
+OA21x2              1      a term added to an OR-AND condition
+AO22x1              1      with an inverter, a 2:1 mux
+XOR2x1              1      compare, parity
+BUFx4               1      a long wire of the fix
+SDFHx1              2      a state bit, reset through the AND2
+TIELOx1             5      tie-off, at most 8 inputs each
+==================  =====  ======================================================
+
+Every cell is LVT (``_ASAP7_75t_L``). The kit update bans only SLVT cells,
+and SLVT is kept for timing repair within the level's share. One group
+covers 2.10 um2, of which the tie cells take 0.22 um2.
+
+Every signal input of a spare, the flops' clock, data, scan data and scan
+enable included, is tied low through the group's tie cells, and every output
+is left open. A spare flop is therefore on no clock tree and no scan chain,
+and the scan and floorplan checks count a flop as a spare only when it is
+named so, every input is tied low and its output is open. Every spare, tie
+cell and tie net is named ``spare_x<column>_y<row>_...``, carries the
+do-not-touch flag in the database, and is excepted by that name in the
+``[frozen]`` check of the release 1.1 sign-off.
+
+Groups
+^^^^^^
+
+The stage cuts the core into tiles of about 36 um. Each tile that holds at
+least 100 logic cells gets one group, placed among them at the logic cell
+nearest the tile's centre, so that no group lands in an SRAM or an empty
+corner. Half a tile's diagonal is about 25 um, and the anchor can stand a
+few microns off the centre, so the stage fails when any logic cell lies more
+than 32 um from the centre of its nearest group. That bounds the wire that
+a fix adds to reach a spare and come back, about 64 um, which at the kit
+update's raised capacitance costs a few picoseconds on M4 and M5 and fits
+in the slack of all but the worst paths. The top's port-buffer bands hold
+only the cluster ports' buffers, which a logic fix does not change, so the
+top's reach is counted over its spine, east arm and channels.
+
+The partition is the denser level, and its floorplan check allows 52% +/- 2%
+utilization, against 53.76% after the kit update. The 36 um tile keeps the
+spare area well inside the 0.24% that is left.
+
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+A fix rewires spares and existing gates in V1 and the signal layers above
+it (M2 to M6 in the partition, M2 to M7 at the top) and leaves every base
+layer alone: every cell, spare or not, keeps its master, place and
+orientation, and fill, taps, endcaps and the M1 rails stay as they are. A
+spare joins the fix when its inputs are cut from their tie net and wired
+to the fix's signals and its output is wired to the load. A tie cell whose
+net loses all its loads stays in place. The fixed RTL is resynthesized for
+reference only, since the layout's netlist changes by hand or by an ECO
+script, never by a new synthesis.
+
+The fix's sign-off configuration starts from the release 1.1 database with
+``[frozen]`` keeping ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``, and ``layers`` naming V1 and the signal
+layers that may change, so that a moved or added cell fails. The ``equiv``
+check then compares the final netlist with the resynthesized RTL, which
+proves that the rewired spares implement the fix.
+
 Verification
 ------------
 
@@ -412,3 +494,15 @@ assumption, the top around the arbiter, or the state before the first
 reset. The sign-off's own proof starts there, from all zeros without a
 reset, where the relation does not hold, so it keeps the two as survivors.
 The same proof fails on a copy whose done report returns no credit.
+
+Every bench run also checks the relation that the proof assumes, as the
+cluster write ports show it: beat 2 at a cluster's port must close a header
+whose beat 0 reached that port since the last reset. The partitions' done
+reports are not at the top's ports, and the bench may not reach into the
+design, so the check relies on the writer sending a bank's done report at
+the edge that loads beat 2 and on the header path taking each claim to the
+cluster that the arbiter named. A done report that departs from its beat 2
+passes the check, although the counter reads still compare each
+partition's done reports with its beats 2. ``make bench-done-check`` forces
+one beat 2 onto an idle cluster's port and passes only when the run fails
+with the check's message.

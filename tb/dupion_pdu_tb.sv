@@ -334,6 +334,9 @@ module dupion_pdu_tb;
   int metadata_winner [PARTITIONS];
   int metadata_ties;
 
+  // Headers open at each cluster's write port, beat 0 seen and beat 2 not yet
+  int headers_open [CLUSTERS];
+
   // Event histories and counter expectations
   int event_total [EVENTS];
   int event_history [EVENTS][MAX_CYCLES];
@@ -456,6 +459,7 @@ module dupion_pdu_tb;
       cluster_enabled_until[c] = 0;
       release_drive_valid[c] = 1'b0;
       release_drive_thread[c] = 0;
+      headers_open[c] = 0;
     end
     enable_possible = '1;
     hold_min = 2;
@@ -522,6 +526,7 @@ module dupion_pdu_tb;
       cluster_last_tag[c] = -1;
       cluster_hold_known[c] = 1'b0;
       release_drive_valid[c] = 1'b0;
+      headers_open[c] = 0;
     end
     clear_metadata_turns();
     // Counters restart from zero
@@ -807,6 +812,51 @@ module dupion_pdu_tb;
     end
   endfunction
 
+  // Done reports against claims
+  // The arbiter's credit proof assumes (done_claimed) that a done report names a cluster holding a
+  // header claimed since the last reset and not yet reported. The reports do not reach the top's ports
+  // and the bench may not reach into dut, so each cluster's write port stands in: a header shows beat 0
+  // there only after the arbiter's claim, and the writer sends the bank's done report at the edge that
+  // loads beat 2. Not covered are a partition whose report departs from its beat 2 and a header path
+  // that takes a claim to another cluster; the counter reads compare each partition's done reports
+  // with its beats 2, but not the cluster that each report names.
+  function automatic void check_done_claimed();
+    bit claimed;
+    bit reported;
+    int pending;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      claimed = cw_valid[c] === 1'b1 && cw_addr[6 * c +: 2] === 2'd0;
+      reported = cw_valid[c] === 1'b1 && cw_addr[6 * c +: 2] === 2'd2;
+      pending = headers_open[c] + int'(claimed);
+      if (reported && pending == 0)
+        error($sformatf("cluster %0d: done report with no header claimed since the reset and not yet reported", c));
+      else
+        headers_open[c] = pending - int'(reported);
+    end
+  endfunction
+
+  // One bad done report on request: beat 2 forced onto an idle cluster's write port for one edge,
+  // during the sweep after the first reset, when no header is on its way
+  localparam int INJECT_CLUSTER = 9;
+
+  initial begin
+    logic [5:0] address_before;
+    if ($test$plusargs("inject_bad_done")) begin
+      wait (judging);
+      repeat (8) @(negedge clk);
+      address_before = cw_addr[6 * INJECT_CLUSTER +: 6];
+      force cw_valid[INJECT_CLUSTER] = 1'b1;
+      force cw_addr[6 * INJECT_CLUSTER +: 6] = {address_before[5:2], 2'd2};
+      @(negedge clk);
+      // Force the idle values back before the release. Verilator keeps a released value until the
+      // port's driver changes, and the port of an idle cluster does not.
+      force cw_valid[INJECT_CLUSTER] = 1'b0;
+      force cw_addr[6 * INJECT_CLUSTER +: 6] = address_before;
+      release cw_valid[INJECT_CLUSTER];
+      release cw_addr[6 * INJECT_CLUSTER +: 6];
+    end
+  end
+
   // Cluster write ports
   function automatic void clusters_sample();
     logic [5:0] address;
@@ -1002,6 +1052,7 @@ module dupion_pdu_tb;
         source_sample();
         body_sample();
         releases_sample();
+        check_done_claimed();
         clusters_sample();
       end
       if (!judging && core_garbage) begin

@@ -48,6 +48,9 @@ step floorplan-pdu_group make check-floorplan-pdu_group CHECK_DB=build/pdu_group
 step synth-dupion_pdu make synth-dupion_pdu
 step early-dupion_pdu signoff run signoff/dupion_pdu.toml --early build/dupion_pdu/1_synth.v --out build/signoff/early-dupion_pdu
 
+# The bench's done report check on one forced bad report
+step bench-done-check make bench-done-check
+
 wait "$bench_job"
 for level in pdu_group dupion_pdu; do
   step "bench-$level" bash -c "cat build/ci/function-$level.log; exit \$(cat build/ci/function-$level.rc)"

@@ -12,6 +12,7 @@ TARGET_UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 TOP_SIGNAL_LAYER = {"pdu_group": "M6", "dupion_pdu": "M7"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
+TIE_LOW = re.compile(r"^TIELO")
 SCAN_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 FILL = re.compile(r"^(FILLER|DECAP)")
 
@@ -257,6 +258,40 @@ def routing_layers(layout, settings, level):
         yield f"supply pins are on {sorted(supply_layers)}, not {TOP_SIGNAL_LAYER[level]}"
 
 
+# Spare flops of release 1.1 stay off the chains. A flop counts as one only
+# when its name says so, every input is tied low by a tie cell and its
+# output is open, so a working flop left off a chain still fails.
+def is_spare_flop(inst):
+    if not inst.getName().startswith("spare_"):
+        return False
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            net = iterm.getNet()
+            drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
+            if len(drivers) != 1 or not TIE_LOW.match(drivers[0].getInst().getMaster().getName()):
+                return False
+        elif iterm.isOutputSignal():
+            net = iterm.getNet()
+            if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                return False
+    return True
+
+
+def scan_flop_names(layout):
+    names = set()
+    spares = 0
+    for inst in layout.block.getInsts():
+        if not SCAN_FLOP.match(inst.getMaster().getName()):
+            continue
+        if is_spare_flop(inst):
+            spares += 1
+        else:
+            names.add(inst.getName())
+    if spares:
+        print(f"  {spares} spare flops, tied off and open, left off the chains")
+    return names
+
+
 def next_on_chain(net, out_net):
     found = []
     if net.getName() == out_net.getName():
@@ -277,7 +312,7 @@ def next_on_chain(net, out_net):
 
 def scan_chains(layout, settings, level):
     count = int(settings["chain_count"])
-    flops = {inst.getName() for inst in layout.block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    flops = scan_flop_names(layout)
     seen = set()
     lengths = []
     for chain in range(count):
@@ -664,8 +699,9 @@ def top_scan_chains(layout, settings, level):
     clock_gate = re.compile(r"^ICG")
     domain = {}
     first_stages = set()
+    flop_names = scan_flop_names(layout)
     for inst in block.getInsts():
-        if not SCAN_FLOP.match(inst.getMaster().getName()):
+        if inst.getName() not in flop_names:
             continue
         domain[inst.getName()] = driver_port(inst.findITerm("CLK").getNet(), re.compile(r"^(ICG|BUF|CKBUF|HB)"))
         if driver_port(inst.findITerm("D").getNet(), SCAN_BUFFER) in ("rst_n", "axi_rst_n"):

@@ -14,6 +14,7 @@ LATCH = re.compile(r"^(DHL|DLL)x")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE_LOW = re.compile(r"^TIELO")
 RESET_PORTS = ("rst_n", "axi_rst_n")
 
 
@@ -336,6 +337,27 @@ def trace_chain(design, chain, partition_chains):
     return chain_record(chain, length, parity, elements)
 
 
+# Spare flops of release 1.1 stay off the chains. A flop counts as one only
+# when its name says so, every input is tied low by a tie cell and its
+# output is open, so a working flop left off a chain still fails.
+def is_spare_flop(design, name):
+    if not name.startswith("spare_"):
+        return False
+    cell = design.cell(name)
+    outputs = design.outputs[cell]
+    if not {"D", "SI", "SE", "CLK"} <= set(design.pins[name]):
+        return False
+    for pin, net in design.pins[name].items():
+        if pin in outputs:
+            if design.loads.get(net) or design.port_directions.get(net) == "output":
+                return False
+            continue
+        driver = design.driver.get(net)
+        if driver is None or not TIE_LOW.match(design.cell(driver[0])):
+            return False
+    return True
+
+
 def structure(design, chains, level):
     problems = []
     notes = []
@@ -351,6 +373,10 @@ def structure(design, chains, level):
         elif chain["length"] == 0:
             problems.append(f"chain {chain['chain']} has no flops")
     flops = [name for name, (cell, _) in design.module.instances.items() if FLOP.match(cell)]
+    spares = [name for name in flops if is_spare_flop(design, name)]
+    if spares:
+        notes.append(f"{len(spares)} spare flops, tied off and open, left off the chains")
+    flops = [name for name in flops if name not in spares]
     off_chain = sorted(set(flops) - on_chain)
     for name in off_chain:
         problems.append(f"flop off the chains: {name} ({design.cell(name)})")

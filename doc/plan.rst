@@ -441,18 +441,20 @@ A fix rewires spares and existing gates in V1 and the signal layers above
 it (M2 to M6 in the partition, M2 to M7 at the top) and leaves every base
 layer alone: every cell, spare or not, keeps its master, place and
 orientation, and fill, taps, endcaps and the M1 rails stay as they are. A
-spare joins the fix when its inputs are cut from their tie net and wired
-to the fix's signals and its output is wired to the load. A tie cell whose
-net loses all its loads stays in place. The fixed RTL is resynthesized for
-reference only, since the layout's netlist changes by hand or by an ECO
-script, never by a new synthesis.
+spare joins the fix when its do-not-touch flag is cleared (odb refuses to
+connect a pin of such a cell), its inputs are cut from their tie net and
+wired to the fix's signals, and its output is wired to the load. A tie cell
+whose net loses all its loads stays in place. The fix is an ECO script on
+the release 1.1 database, and the fixed RTL is resynthesized only as the
+reference that the layout is proved against.
 
 The fix's sign-off configuration starts from the release 1.1 database with
-``[frozen]`` keeping ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
-``pin_order`` and ``outline``, and ``layers`` naming V1 and the signal
-layers that may change, so that a moved or added cell fails. The ``equiv``
-check then compares the final netlist with the resynthesized RTL, which
-proves that the rewired spares implement the fix.
+``[frozen]`` keeping ``base_layers`` (the same cells in the same places,
+fill included), ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline``, and with ``layers`` naming V1 and the signal layers above it
+as the ones that may change. Its ``equiv`` check compares the final netlist
+with the resynthesized RTL (``files.synth``), which proves that the rewired
+spares implement the fix.
 
 Verification
 ------------

@@ -8,6 +8,7 @@
 # make handoff    hand-off views of both levels: frozen, kit update and 1.1
 # make model      protocol model checks (outside CI)
 # make formal-credit  the arbiter's slot credit proof (outside CI)
+# make formal-done    the partition's done report proof (outside CI)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test

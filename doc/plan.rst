@@ -508,3 +508,15 @@ passes the check, although the counter reads still compare each
 partition's done reports with its beats 2. ``make bench-done-check`` forces
 one beat 2 onto an idle cluster's port and passes only when the run fails
 with the check's message.
+
+A second k-induction proof (``make formal-done``, SymbiYosys with z3)
+covers the partition's side of that assumption on ``pdu_group``. From the
+first reset, each writer bank's done report naming a position shows in the
+same cycle as beat 2 of that cluster at its write port, and every beat 2
+comes with its report, so the bench's check at the write ports sees every
+done report. The memories and the clock gate are cut to free outputs,
+because their data do not matter here, and the partition's own assertions
+are left out, because they hold only under the top's credits. The same
+proof fails on a copy whose writer reports at beat 1, one edge early. What
+stays unchecked is the top's header path between the arbiter's claim and
+the partition's write port.

@@ -134,11 +134,12 @@ clock pins carry the tester's 100 MHz clock.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, frozen and after the kit
-update, into one folder a build and level under ``build/handoff``
-(``frozen/pdu_group``, ``frozen/dupion_pdu``, ``eco/pdu_group``,
-``eco/dupion_pdu``). ``make handoff-frozen`` and ``make handoff-eco`` write
-one build. Each folder holds:
+``make handoff`` writes the views of both levels, frozen, after the kit
+update and with the spare cells of release 1.1, into one folder a build and
+level under ``build/handoff`` (``frozen/pdu_group``, ``frozen/dupion_pdu``,
+``eco/pdu_group``, ``eco/dupion_pdu``, ``spare/pdu_group``,
+``spare/dupion_pdu``). ``make handoff-frozen``, ``make handoff-eco`` and
+``make handoff-spare`` write one build. Each folder holds:
 
 ===========  =================================  ==================================================
 View         Files                              Made from
@@ -154,8 +155,8 @@ SDC          ``LEVEL.func.sdc``, ``.shift.sdc``  each mode's constraints as read
 ``MANIFEST`` lists every file with its size and sha256 and the commit that
 wrote it. The kit's extraction rules have one corner, so the three SPEF
 files are one extraction: with the kit's own rules for the frozen build and
-with M1 to M7 capacitance raised by 10% for the kit update. The top's
-Liberty is written against its own build's partition views. The SDC files
-resolve each port budget's reference pin, the register whose clock arrival
-is the mean at that level, so they hold only standard SDC.
+with M1 to M7 capacitance raised by 10% for the kit update and release
+1.1. The top's Liberty is written against its own build's partition views.
+The SDC files resolve each port budget's reference pin, the register whose
+clock arrival is the mean at that level, so they hold only standard SDC.
 

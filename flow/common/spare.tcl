@@ -27,8 +27,11 @@ proc inst_centre {inst} {
 # The core is cut into tiles of about pitch um. Each tile that holds at
 # least min_cells logic cells gets one group, anchored at the logic cell
 # nearest the tile's centre, so that the group lands among the logic that
-# it serves and not in an SRAM or an empty corner.
-proc spare_anchors {cells pitch min_cells} {
+# it serves and not in an SRAM or an empty corner. Logic in sparse tiles
+# (the top's channels) can then lie far from every group, so while any
+# logic cell is farther than fill_reach from every anchor, the farthest one
+# becomes an anchor too.
+proc spare_anchors {cells pitch min_cells fill_reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -38,17 +41,19 @@ proc spare_anchors {cells pitch min_cells} {
   set tile_y [expr {double([$core dy]) / $rows}]
 
   set tiles [dict create]
+  set points {}
   foreach inst $cells {
     lassign [inst_centre $inst] x y
     set column [expr {min($columns - 1, int(($x - [$core xMin]) / $tile_x))}]
     set row [expr {min($rows - 1, int(($y - [$core yMin]) / $tile_y))}]
     dict lappend tiles [list $row $column] [list $x $y]
+    lappend points [list $x $y $column $row]
   }
 
   set anchors {}
   foreach tile [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $tiles]]] {
-    set points [dict get $tiles $tile]
-    if {[llength $points] < $min_cells} {
+    set tile_points [dict get $tiles $tile]
+    if {[llength $tile_points] < $min_cells} {
       continue
     }
     lassign $tile row column
@@ -56,7 +61,7 @@ proc spare_anchors {cells pitch min_cells} {
     set centre_y [expr {[$core yMin] + ($row + 0.5) * $tile_y}]
     set best {}
     set best_distance Inf
-    foreach point $points {
+    foreach point $tile_points {
       lassign $point x y
       set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
       if {$distance < $best_distance} {
@@ -64,10 +69,46 @@ proc spare_anchors {cells pitch min_cells} {
         set best_distance $distance
       }
     }
-    lappend anchors [list $column $row {*}$best]
+    lappend anchors [list spare_x${column}_y${row} {*}$best]
   }
-  puts [format "spare tiles: %d x %d of %.1f x %.1f um, %d with at least %d logic cells" \
-    $columns $rows [expr {$tile_x / $dbu}] [expr {$tile_y / $dbu}] [llength $anchors] $min_cells]
+  set tile_anchors [llength $anchors]
+
+  # farthest logic first
+  set limit [expr {$fill_reach * $dbu}]
+  set nearest [lmap point $points {expr {Inf}}]
+  set added {}
+  while {1} {
+    set new_anchors [expr {[llength $added] ? [lrange $anchors end end] : $anchors}]
+    set worst -1.0
+    set worst_index -1
+    set index 0
+    foreach point $points distance $nearest {
+      lassign $point x y
+      foreach anchor $new_anchors {
+        lassign $anchor name anchor_x anchor_y
+        set distance [expr {min($distance, hypot($x - $anchor_x, $y - $anchor_y))}]
+      }
+      lset nearest $index $distance
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_index $index
+      }
+      incr index
+    }
+    if {$worst <= $limit} {
+      break
+    }
+    lassign [lindex $points $worst_index] x y column row
+    set name spare_x${column}_y${row}
+    set suffix 1
+    while {[lsearch -exact -index 0 $anchors $name] >= 0} {
+      set name spare_x${column}_y${row}_[incr suffix]
+    }
+    lappend anchors [list $name $x $y]
+    lappend added $name
+  }
+  puts [format "spare tiles: %d x %d of %.1f x %.1f um, %d with at least %d logic cells, %d more groups for logic beyond %.1f um" \
+    $columns $rows [expr {$tile_x / $dbu}] [expr {$tile_y / $dbu}] $tile_anchors $min_cells [llength $added] $fill_reach]
   return $anchors
 }
 
@@ -107,8 +148,7 @@ proc insert_spare_groups {anchors mix tie_master tie_loads} {
   set block [ord::get_db_block]
   set groups [dict create]
   foreach anchor $anchors {
-    lassign $anchor column row x y
-    set group spare_x${column}_y${row}
+    lassign $anchor group x y
     set members {}
     foreach {master count} $mix {
       set base [lindex [cell_flavour $master] 0]

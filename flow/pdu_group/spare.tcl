@@ -39,7 +39,7 @@ global_route -start_incremental
 
 # spare groups
 set logic [spare_logic_cells]
-set anchors [spare_anchors $logic $spare_pitch $spare_min_cells]
+set anchors [spare_anchors $logic $spare_pitch $spare_min_cells $spare_fill_reach]
 set groups [insert_spare_groups $anchors $spare_mix $spare_tie $spare_tie_loads]
 legalize_changed $old_cells
 check_only_spares_changed $old_cells

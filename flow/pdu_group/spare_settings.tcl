@@ -23,11 +23,13 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_loads 8
 
 # grid
-# A tile with fewer logic cells than spare_min_cells gets no group, and the
-# stage fails when a logic cell lies farther than spare_reach from the
-# nearest group.
+# A tile with fewer logic cells than spare_min_cells gets no group. Logic
+# farther than spare_fill_reach from every anchor gets a group of its own,
+# and the stage fails when a logic cell lies farther than spare_reach from
+# the centre of the nearest placed group.
 set spare_pitch 36.0
 set spare_min_cells 100
+set spare_fill_reach 28.0
 set spare_reach 32.0
 
 # threads

@@ -61,7 +61,9 @@ are done. Open items and caveats:
 `make test` is what CI runs (`.ci/run`): the reference model's self-test,
 the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, synthesis and the partition's flow through global placement with
-its checks, `signoff run --early` at both levels and the floorplan check. It
+its checks, `signoff run --early` at both levels, the floorplan check and
+`make bench-done-check`, which sees the bench's done report check fail on one
+forced bad report. It
 prints one line per step and ends with `ci: N passed, N failed`.
 
 ## Sign-off, release and hand-off
@@ -82,6 +84,7 @@ SPEF and SDC for `func` and `shift` of every build, each with a manifest
 | `make place-pdu_group`, `place-dupion_pdu` | synthesis to placement of a level |
 | `make model` | Murphi models of the claim protocol and the tag pipeline |
 | `make formal-credit` | the arbiter's slot credit proof, also on a planted fault (about 15 minutes, outside CI) |
+| `make formal-done` | the partition's done report proof, also on a planted fault (seconds, outside CI) |
 | `make xcheck-rtl`, `xcheck-netlist` | four-state reset simulation in Icarus |
 | `make signoff-eco` | the kit update's ECO and sign-off alone, from the frozen final databases |
 

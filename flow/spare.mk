@@ -11,7 +11,7 @@ SPARE_TOP_DIR := $(BUILD_DIR)/spare/dupion_pdu
 SPARE_VIEW_DIR := $(SPARE_GROUP_DIR)/views
 KIT_GROUP_DB ?= $(KIT_GROUP_DIR)/6_final.odb
 KIT_TOP_DB ?= $(KIT_TOP_DIR)/6_final.odb
-SPARE_SCRIPTS := $(FLOW_DIR)/common/spare.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/spare.mk
+SPARE_SCRIPTS := $(FLOW_DIR)/common/spare.tcl $(FLOW_DIR)/common/spare_finish.tcl $(ECO_SCRIPTS) $(FLOW_DIR)/spare.mk
 
 # $(call spare_openroad,LEVEL,ENV)
 spare_openroad = $(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) \
@@ -33,12 +33,13 @@ $(SPARE_GROUP_DIR)/5_3_eco.odb: $(SPARE_GROUP_DIR)/spare.stamp
 	mkdir -p $(SPARE_GROUP_DIR)/logs
 	$(call spare_openroad,pdu_group,$(SPARE_GROUP_ENV))
 
-# The frozen build's finishing script, as for the kit update
+# The frozen build's finishing script, as for the kit update, with spare
+# flops out of its clock tree report (spare_finish.tcl)
 $(SPARE_GROUP_DIR)/6_final.odb: $(GROUP_DIR)/finish.stamp $(SPARE_GROUP_DIR)/5_3_eco.odb
 	rm -f $(SPARE_GROUP_DIR)/6_final.gds
-	OUT_DIR=$(SPARE_GROUP_DIR) SDC=$(PROJECT_DIR)/constraints/pdu_group.sdc QT_QPA_PLATFORM=offscreen \
+	LEVEL=pdu_group OUT_DIR=$(SPARE_GROUP_DIR) SDC=$(PROJECT_DIR)/constraints/pdu_group.sdc QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(NUM_CORES) -log $(SPARE_GROUP_DIR)/logs/6_final.log \
-		$(FLOW_DIR)/pdu_group/finish.tcl > $(SPARE_GROUP_DIR)/logs/6_final.out 2>&1 \
+		$(FLOW_DIR)/common/spare_finish.tcl > $(SPARE_GROUP_DIR)/logs/6_final.out 2>&1 \
 		|| { rm -f $@; tail -30 $(SPARE_GROUP_DIR)/logs/6_final.out; exit 1; }
 
 # Partition views, as the kit update's, from the spare database and the SPEF
@@ -68,10 +69,10 @@ $(SPARE_TOP_DIR)/5_3_eco.odb: $(SPARE_TOP_DIR)/spare.stamp $(SPARE_VIEWS)
 # from the folder beside it.
 $(SPARE_TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.stamp $(SPARE_TOP_DIR)/5_3_eco.odb $(SPARE_GROUP_DIR)/6_final.odb $(SPARE_VIEWS)
 	rm -f $(SPARE_TOP_DIR)/6_final.gds
-	OUT_DIR=$(SPARE_TOP_DIR) VIEW_DIR=$(SPARE_VIEW_DIR) SDC=$(PROJECT_DIR)/constraints/dupion_pdu.sdc \
+	LEVEL=dupion_pdu OUT_DIR=$(SPARE_TOP_DIR) VIEW_DIR=$(SPARE_VIEW_DIR) SDC=$(PROJECT_DIR)/constraints/dupion_pdu.sdc \
 		ROUTER_DRC=$(SPARE_TOP_DIR)/reports/spare.drc.rpt \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) \
-		-log $(SPARE_TOP_DIR)/logs/6_final.log $(FLOW_DIR)/dupion_pdu/finish.tcl > $(SPARE_TOP_DIR)/logs/6_final.out 2>&1 \
+		-log $(SPARE_TOP_DIR)/logs/6_final.log $(FLOW_DIR)/common/spare_finish.tcl > $(SPARE_TOP_DIR)/logs/6_final.out 2>&1 \
 		|| { rm -f $@; tail -30 $(SPARE_TOP_DIR)/logs/6_final.out; exit 1; }
 
 spare-pdu_group: $(SPARE_GROUP_DIR)/5_3_eco.odb

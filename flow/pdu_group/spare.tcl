@@ -43,6 +43,8 @@ set anchors [spare_anchors $logic $spare_pitch $spare_min_cells $spare_fill_reac
 set groups [insert_spare_groups $anchors $spare_mix $spare_tie $spare_tie_loads]
 legalize_changed $old_cells
 check_only_spares_changed $old_cells
+# Supply pins first: global_connect skips do-not-touch cells.
+global_connect
 keep_spares $groups
 set area [report_spares $groups $report.cells.rpt]
 lassign [spare_reach $logic $groups] reach far_cell far_group

@@ -131,6 +131,33 @@ changes clock. The kit's scan flop has only an inverting output, so a chain
 of odd length shifts out inverted. During shift ``scan_en`` is high and both
 clock pins carry the tester's 100 MHz clock.
 
+Spare cells
+-----------
+
+Release 1.1 carries spare cells at both levels for a later metal-only fix.
+They come in groups of 14 cells and 5 tie cells, spread over the logic on a
+36 um grid, and every name starts with ``spare_``. Each group holds two
+NAND2x1, two NOR2x1, two INVx2, an AND2x2, an AO21x1, an OA21x2, an AO22x1
+(a 2:1 mux with one of the inverters), an XOR2x1, a BUFx4 and two SDFHx1
+flops, all LVT. Every input is tied low through the group's TIELOx1 cells
+and every output is open, so the spares draw only leakage, and the spare
+flops sit on no clock tree and no scan chain. A group's cells are listed
+with their places in the spare stage's report
+(``build/spare/LEVEL/reports/spare.cells.rpt``).
+
+=========  ======  =====  =========  ==================  ===========
+Level      Groups  Cells  Area um2   Farthest logic, um  Utilization
+=========  ======  =====  =========  ==================  ===========
+pdu_group  13      247    27.3       26.7                53.90%
+=========  ======  =====  =========  ==================  ===========
+
+The utilization is the partition's floorplan check on its release 1.1
+layout, 53.76% before the spares. A fix uses a spare by clearing its
+do-not-touch flag, cutting its inputs from the tie net and wiring it in
+V1 and the signal layers above. Cells, places, fill and taps stay, so the
+base layers need no new masks. The specification, section Spare cells,
+gives the mix, the grid and how such a fix is signed off.
+
 Hand-off views
 --------------
 

@@ -61,3 +61,18 @@ pdu_group_eco,setup_slack_ns,0.014416
 pdu_group_eco,synth_cells,17867
 pdu_group_eco,timed_endpoints,25100
 pdu_group_eco,wire_length_um,291845
+pdu_group_spare,bench_header_latency_cycles,9
+pdu_group_spare,bench_packets_per_cycle,1
+pdu_group_spare,bench_release_latency_cycles,4
+pdu_group_spare,cell_area_um2,3409.39
+pdu_group_spare,core_area_um2,19037.5
+pdu_group_spare,die_area_um2,19654.8
+pdu_group_spare,excepted_endpoints,0
+pdu_group_spare,exceptions,2
+pdu_group_spare,hold_slack_ns,0.007176
+pdu_group_spare,period_ns,1.17647
+pdu_group_spare,power_mw,44.2708
+pdu_group_spare,setup_slack_ns,0.014165
+pdu_group_spare,synth_cells,17867
+pdu_group_spare,timed_endpoints,25100
+pdu_group_spare,wire_length_um,292105

@@ -27,7 +27,7 @@ def condense(path):
         if "input external delay" in lines[index] or re.search(r"/(CLK|CK|GCLK|clk) \(", lines[index]):
             launch = index
     capture = [line for line in lines[arrival + 1:]
-               if re.search(r"/(CLK|CK|clk) \(|clock uncertainty|library (setup|hold) time|slack \(", line)]
+               if re.search(r"/(CLK|CK|clk) \(|clock uncertainty|library (setup|hold) time|output external delay|slack \(", line)]
     return "\n".join(header + lines[launch:arrival + 1] + capture)
 
 

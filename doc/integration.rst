@@ -168,16 +168,16 @@ level under ``build/handoff`` (``frozen/pdu_group``, ``frozen/dupion_pdu``,
 ``spare/dupion_pdu``). ``make handoff-frozen``, ``make handoff-eco`` and
 ``make handoff-spare`` write one build. Each folder holds:
 
-===========  =================================  ==================================================
-View         Files                              Made from
-===========  =================================  ==================================================
-GDS          ``LEVEL.gds``                      the level's final layout, the partition merged in
-LEF          ``LEVEL.lef``                      abstract of the final database
-Liberty      ``LEVEL_SS.lib``, ``_TT``, ``_FF``  timing model in ``func``, one corner a session
-Netlist      ``LEVEL.v``                        the final netlist, without taps and fill
+===========  ===================================  =================================================
+View         Files                                Made from
+===========  ===================================  =================================================
+GDS          ``LEVEL.gds``                        the level's final layout, the partition merged in
+LEF          ``LEVEL.lef``                        abstract of the final database
+Liberty      ``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing model in ``func``, one corner a session
+Netlist      ``LEVEL.v``                          the final netlist, without taps and fill
 SPEF         ``LEVEL_SS.spef``, ``_TT``, ``_FF``  one extraction of the final database
-SDC          ``LEVEL.func.sdc``, ``.shift.sdc``  each mode's constraints as read on the layout
-===========  =================================  ==================================================
+SDC          ``LEVEL.func.sdc``, ``.shift.sdc``   each mode's constraints as read on the layout
+===========  ===================================  =================================================
 
 ``MANIFEST`` lists every file with its size and sha256 and the commit that
 wrote it. The kit's extraction rules have one corner, so the three SPEF

@@ -293,14 +293,14 @@ bands and the 1,222 west pins. Its own logic fills only 31% of the region
 that is left for it, so the top's utilization target is not met and stays
 an open item.
 
-=========  ========================  ========================  ==============
-Level      Die (um)                  Core (um)                 Die area (um2)
-=========  ========================  ========================  ==============
-pdu_group  176.688 x 111.240         174.528 x 109.080,        19,654.8
-                                     at (1.08, 1.08)
-dupion_pdu 369.414 x 310.770         367.254 x 308.610,        114,802.8
-                                     at (1.08, 1.08)
-=========  ========================  ========================  ==============
+==========  ========================  ========================  ==============
+Level       Die (um)                  Core (um)                 Die area (um2)
+==========  ========================  ========================  ==============
+pdu_group   176.688 x 111.240         174.528 x 109.080,        19,654.8
+                                      at (1.08, 1.08)
+dupion_pdu  369.414 x 310.770         367.254 x 308.610,        114,802.8
+                                      at (1.08, 1.08)
+==========  ========================  ========================  ==============
 
 Power
 -----

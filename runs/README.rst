@@ -669,6 +669,26 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 151,797 cells frozen, 152,007 kit update
      - release_1_0.rst
+   * - spare-trial-1
+     - gcd (the flow's example)
+     - the spare stage's procedures on the flow's ``gcd`` example at 15% utilization: 13 groups at a 3 um reach, incremental route; ``signoff --only frozen`` on it
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 435 of 442 nets unchanged
+     - release_1_1.rst
+   * - make-signoff-2
+     - both
+     - ``make signoff`` in a fresh clone on a new machine with an empty build folder, from c17a53d: release 1.0 rebuilt with the same figures (partition ECO +21.10 / +6.63, router markers 17,762 and 17,835 after the top's first passes, partition sign-offs with records unchanged); the partition's spare stage stopped in its finishing script (clock report on tied spare flops, supply pins left open) and ran again after a3e5ccb with the script's commands
+     - +14.17 (partition 1.1)
+     - 0
+     - +7.18 (partition 1.1)
+     - 0
+     - 0
+     - partition 1.1: 24,451 cells, 13 spare groups, 53.90%
+     - release_1_1.rst
 
 Pictures
 --------

@@ -1,0 +1,170 @@
+Release 1.1: spare cells
+========================
+
+Release 1.1 adds spare cells to the kit update's layouts of both levels, so
+that a later functional fix can be wired in metal alone. The spare stage
+(``flow/LEVEL/spare.tcl`` with ``flow/common/spare.tcl``) reads the kit
+update's final database, takes the filler out, places one group of 14
+spares and 5 tie cells at the logic cell nearest the centre of every 36 um
+tile that holds at least 100 logic cells, legalizes only the new cells,
+routes the tie nets incrementally and fills the rows again. Its settings
+are in ``flow/LEVEL/spare_settings.tcl``, apart from the level's
+``settings.tcl``, whose content every stage of release 1.0 is stamped with.
+The specification, section Spare cells, gives the mix and the grid.
+
+make-signoff-2
+--------------
+
+The machine was replaced before this run, so its build folder started
+empty, and ``make signoff`` rebuilt release 1.0 before the spare stages.
+It ran in a fresh clone with ``build`` pointing to an empty folder. The
+first invocation, at ce56e6c, was stopped after 8 minutes, in the
+partition's route stage, to take the driver of c17a53d, which starts the
+partition's kit update and spare stage as soon as the partition is
+finished. The clone was later moved forward to a3e5ccb and e900687, which
+change no input of a release 1.0 stage.
+
+The rebuild matches release 1.0. The partition's ECO round ended at setup
++21.10 ps at SS and hold +6.63 ps at FF, as eco-4 did. The top's route
+stage left 17,762 router markers after its first pass and the ECO round
+17,835, as in make-signoff-1. The partition's sign-off and its kit update's
+sign-off (``--record``) passed with the figures of ``runs/signoff.csv``, so
+the record was left unchanged. This machine runs these stages 2.5 to 3 times
+faster than the last one. The partition's route stage took 44 minutes (2 h 13 min in
+make-signoff-1), its kit update 42 minutes (1 h 43 min) and the top's route
+stage 64 minutes (2 h 47 min).
+
+Partition
+---------
+
+The first spare stage stopped in the finishing script::
+
+    Error: finish.tcl, 92 key "slow" not known in dictionary
+
+The clock tree report takes every register's clock arrival, and a spare
+flop, whose clock pin is tied low, has none. The log also held one
+``ODB-0383 ... is marked do not touch and will be skipped in global
+connections`` for every spare: the stage set do-not-touch before the rows
+were filled, and ``global_connect`` skips such cells, so the spares' supply
+pins were left open. Commit a3e5ccb connects the supply pins before the
+do-not-touch flag is set, and finishes through ``flow/common/spare_finish.tcl``,
+which runs the level's own finishing script with the spare flops left out
+of ``all_registers``. The finishing scripts of release 1.0 stay as they are.
+
+The driver had recorded the failure and skipped the partition's later 1.1
+steps. They ran again by hand in the clone with the driver's commands and
+its step function, which appended to the same results file, so that file
+holds both the failure and the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit update
+     - Release 1.1
+   * - Spare groups, cells, area
+     - --
+     - 13, 247, 27.3 um2
+   * - Farthest logic cell from a group's centre
+     - --
+     - 26.7 um (``hold7936``), limit 32 um
+   * - Cells (taps and fill excluded)
+     - 24,204
+     - 24,451
+   * - Utilization (floorplan check)
+     - 53.76%
+     - 53.90%
+   * - Stage's own timing at the raised capacitance, setup SS / hold FF
+     - +10.45 / +7.20 ps
+     - +9.46 / +7.12 ps
+   * - Sign-off setup / hold
+     - +14.42 / +7.25 ps
+     - +14.17 / +7.18 ps
+   * - Router markers
+     - 0
+     - 0 (23 min of detailed routing, 268 markers after its first pass)
+   * - SLVT share
+     - 9.55%
+     - 9.5%
+
+The incremental route kept the kit update's wires and routed the 65 new
+tie nets. Its first pass still visits the whole partition, and the markers
+that it leaves are where the spares' M1 pins meet wires that passed over
+filler, which the later passes moved. The sign-off's ``frozen`` check
+passed with every start cell in place, and noted that its exception for
+``spare_*`` let 26 new flops into the clock tree's sinks. ``equiv``,
+``rtl``, ``lvs`` and ``gatesim`` pass with the tied spares in the netlist::
+
+    SIGNOFF PASS pdu_group_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release bars then passed in the same clone, moved to e900687, whose
+record holds these figures::
+
+    SIGNOFF PASS pdu_group_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks on the 1.1 layout passed: 0 banned instances of 286,577,
+the 6 macros where the kit update left them, the floorplan check
+(``26 spare flops, tied off and open, left off the chains``) and the scan
+shift through all 8 chains (861 shift cycles).
+
+Worst paths
+-----------
+
+``runs/pdu_group/release_1_1_worst_paths.txt`` holds the worst path of
+each check, written by ``scripts/path_excerpts.py`` from the sign-off's
+timing reports.
+
+- ``func`` setup at SS, +14.2 ps: ``scan_in[4]`` to a metadata flop's SI
+  through three hold buffers. The port's input budget is 880 ps, 75% of
+  the period, and the hold buffers are there because the
+  same path must also meet its -30 ps minimum budget at FF. The budget,
+  not logic, bounds it.
+- ``func`` hold at FF, +7.2 ps: ``scan_in[3]`` to a queue flop's SI, the
+  same kind of path at the other end of its window, held by three hold
+  buffers. The ECO round's hold margin bounds it.
+- ``shift`` setup at SS, +5.2 ns: ``u_release`` to ``rel_valid[7]``
+  against the output budget at the 100 MHz shift clock, with half of the
+  period to spare.
+- ``shift`` hold at FF, +7.2 ps: the same path and figure as in ``func``,
+  since the scan inputs' minimum budget is the same in both modes.
+
+Checks seen failing
+-------------------
+
+Each check written for this release was run once on a bad input:
+
+- ``scripts/preflight.sh`` with ``PYTHON_EXE=/usr/bin/false`` and before
+  the spare sign-off configurations existed: three problems listed, exit 1.
+- The floorplan check's spare rule, on the ``gcd`` trial's spare layout
+  (see Trials) with one spare flop's output connected to a working net:
+  the flop was no longer taken as a spare.
+- The scan check's spare rule, on a copy of the partition's 1.1 netlist
+  whose first spare flop drives the second's D: ``SCAN FAIL flop off the
+  chains`` for both, and their scan enable reported as tied.
+- ``make bench-done-check`` and ``make formal-done`` fail their planted
+  faults by design, and ``scripts/path_excerpts.py`` stops on a missing
+  report.
+
+Trials
+------
+
+Before the partition's stage ran, the stage's procedures were tried on the
+flow's own ``gcd`` example, routed at 15% utilization. With a 3 um reach
+they placed 13 groups, and the incremental route left 0 markers and 435 of
+the 442 routed nets byte for byte as they were. A sign-off configuration of
+that trial, run with ``--only frozen``, showed that the ``placement`` item
+does not count filler, and that without ``except`` the spare flops fail
+``clock_tree`` as added sinks.
+
+On the top's placed database of make-signoff-2, the anchor rule gives 30
+groups in tiles of 36.7 x 34.3 um and no group for sparse logic, since
+every logic cell is within 28 um of an anchor. That is about 63 um2, or
+0.28% of the top's logic region.
+
+Not done yet
+------------
+
+The top's release 1.1 stage, its sign-off, own checks, flat timing and
+release bars, and ``make handoff-spare``, had not run when this record
+was written: the top's kit update was still being rebuilt in
+make-signoff-2.

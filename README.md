@@ -42,18 +42,42 @@ figures are the partition's and the top's, and a third is flat timing.
 | Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | make-signoff-1, CI |
 | Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | make-signoff-1, CI |
 
+## Release 1.1: spare cells
+
+Release 1.1 adds spare cells to the kit update's layouts, so that a later
+fix can be made in metal alone: groups of 14 spares (NAND2, NOR2, INV,
+AND2, AO21, OA21, AO22, XOR2, BUFx4 and two SDFH flops) with their tie
+cells, on a 36 um grid (specification, section Spare cells; integration
+notes, section Spare cells). Its figures are from make-signoff-2, a clean
+`make signoff` on an empty build folder, whose stages ran at commit a3e5ccb
+and whose release bars ran at e900687 (Release 1.1: spare cells).
+
+| Figure | Partition | Top |
+|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS (29 checks), PASS (30 checks) | not yet run |
+| Setup SS / hold FF | +14.2 / +7.2 ps | -- |
+| Spare groups, cells, area | 13, 247, 27.3 um2 | 30 groups planned on the placed top |
+| Farthest logic cell from a group | 26.7 um (limit 32 um) | -- |
+| Start cells moved, banned instances | 0, 0 | -- |
+| Utilization, SLVT share | 53.90%, 9.5% | -- |
+| Static IR drop, clock slew at TT | 0.246%, 32.7 ps | -- |
+| Cells | 24,451 | -- |
+
 ## Status
 
 Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
 and pass their release bars in make-signoff-1 (Release 1.0).
-The specification, frozen RTL, testbench, protocol models and hand-off views
-are done. Open items and caveats:
+Release 1.1 is not made yet: its partition is signed off, and the top's
+spare stage waits for the top's kit update, which make-signoff-2 is
+rebuilding on a new machine. The specification, frozen RTL, testbench,
+protocol models and hand-off views are done. Open items and caveats:
 
+- The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open (Release 1.1: spare cells).
 - Top logic utilization is 34.48% against 52%, the one pending row (Top closure trials to global route).
-- No run has yet gone from an empty build folder to the end in one invocation (Release 1.0).
+- No run has yet gone from an empty build folder to the end in one invocation. In make-signoff-2 the partition's spare steps ran again by hand with the script's commands after a fix (Release 1.0; Release 1.1: spare cells).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
-- The proof for the top's two surviving mutants rests on an assumption about done reports that it does not prove (Release 1.0).
+- The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. Every bench run checks this at the cluster write ports, and `make formal-done` proves the partition's side, but the top's header path from the claim to the write port is not checked (specification, section Verification).
 - SRAM figures rest on the kit's typical-only SRAM models and are estimates (Release 1.0).
 
 ## Testing
@@ -77,7 +101,9 @@ time for release 1.0, outside CI). Once that record is committed,
 `make release` runs the release bars (`signoff run --release`) of every
 build. `make handoff` writes GDS, LEF, Liberty for SS, TT and FF, netlist,
 SPEF and SDC for `func` and `shift` of every build, each with a manifest
-(`make handoff-frozen`, `make handoff-eco`).
+(`make handoff-frozen`, `make handoff-eco`, `make handoff-spare`). The
+spare stage alone is `make finish-spare-pdu_group views-spare-pdu_group`
+and `make finish-spare-dupion_pdu`.
 
 | Target | What it does |
 |---|---|

@@ -158,8 +158,12 @@ does not count filler, and that without ``except`` the spare flops fail
 
 On the top's placed database of make-signoff-2, the anchor rule gives 30
 groups in tiles of 36.7 x 34.3 um and no group for sparse logic, since
-every logic cell is within 28 um of an anchor. That is about 63 um2, or
-0.28% of the top's logic region.
+every logic cell is within 28 um of an anchor. A copy of the top's stage
+that stops before routing then ran on the top's frozen final layout of
+make-signoff-2, with the partition's 1.1 views: 30 groups, 570 cells and
+63.0 um2 (0.28% of the top's logic region) were placed and legalized, and
+the farthest logic cell (``u_header/u_tagger/_2078_``) lies 25.7 um from
+its group.
 
 Not done yet
 ------------

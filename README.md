@@ -56,7 +56,7 @@ and whose release bars ran at e900687 (Release 1.1: spare cells).
 |---|---|---|
 | Sign-off, release bars | SIGNOFF PASS (29 checks), PASS (30 checks) | not yet run |
 | Setup SS / hold FF | +14.2 / +7.2 ps | -- |
-| Spare groups, cells, area | 13, 247, 27.3 um2 | 30 groups planned on the placed top |
+| Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 in a trial placement |
 | Farthest logic cell from a group | 26.7 um (limit 32 um) | -- |
 | Start cells moved, banned instances | 0, 0 | -- |
 | Utilization, SLVT share | 53.90%, 9.5% | -- |

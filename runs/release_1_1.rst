@@ -85,7 +85,7 @@ holds both the failure and the pass.
      - 0 (23 min of detailed routing, 268 markers after its first pass)
    * - SLVT share
      - 9.55%
-     - 9.5%
+     - 9.46% (SLVT script)
 
 The incremental route kept the kit update's wires and routed the 65 new
 tie nets. Its first pass still visits the whole partition, and the markers

@@ -59,7 +59,7 @@ and whose release bars ran at e900687 (Release 1.1: spare cells).
 | Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 in a trial placement |
 | Farthest logic cell from a group | 26.7 um (limit 32 um) | -- |
 | Start cells moved, banned instances | 0, 0 | -- |
-| Utilization, SLVT share | 53.90%, 9.5% | -- |
+| Utilization, SLVT share | 53.90%, 9.46% | -- |
 | Static IR drop, clock slew at TT | 0.246%, 32.7 ps | -- |
 | Cells | 24,451 | -- |
 

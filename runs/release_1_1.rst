@@ -107,6 +107,12 @@ the 6 macros where the kit update left them, the floorplan check
 (``26 spare flops, tied off and open, left off the chains``) and the scan
 shift through all 8 chains (861 shift cycles).
 
+``make`` then wrote the partition's hand-off views of release 1.1 in the
+same clone, moved to 60ab48b (``build/handoff/spare/pdu_group``, 4
+minutes at 2 threads): GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF
+and the SDC of both modes, with their manifest. The top's hand-off target
+needs the top's 1.1 layout and has not run.
+
 Worst paths
 -----------
 

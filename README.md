@@ -62,6 +62,7 @@ and whose release bars ran at e900687 (Release 1.1: spare cells).
 | Utilization, SLVT share | 53.90%, 9.46% | -- |
 | Static IR drop, clock slew at TT | 0.246%, 32.7 ps | -- |
 | Cells | 24,451 | -- |
+| Hand-off views (`make handoff-spare`) | built, manifest at 60ab48b | -- |
 
 ## Status
 

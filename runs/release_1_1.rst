@@ -141,6 +141,10 @@ Each check written for this release was run once on a bad input:
 
 - ``scripts/preflight.sh`` with ``PYTHON_EXE=/usr/bin/false`` and before
   the spare sign-off configurations existed: three problems listed, exit 1.
+  Through make under ``env -i`` with PATH and an empty HOME only, the
+  Makefile's default found ``/opt/eda/bin/python3`` and the preflight
+  passed. With PATH cut to ``/usr/bin:/bin`` it listed the missing
+  ``yosys``, ``sta`` and ``signoff`` and stopped.
 - The floorplan check's spare rule, on the ``gcd`` trial's spare layout
   (see Trials) with one spare flop's output connected to a working net:
   the flop was no longer taken as a spare.

@@ -434,6 +434,21 @@ The partition is the denser level, and its floorplan check allows 52% +/- 2%
 utilization, against 53.76% after the kit update. The 36 um tile keeps the
 spare area well inside the 0.24% that is left.
 
+==========  ======  =====  ========  ================  ===================
+Level       Groups  Cells  Area um2  Farthest logic    Utilization
+==========  ======  =====  ========  ================  ===================
+pdu_group   13      247    27.3      26.7 um           53.76% to 53.90%
+dupion_pdu  30      570    63.0      25.7 um           34.79% to about
+                                                       35.1% (logic region)
+==========  ======  =====  ========  ================  ===================
+
+The partition's figures are its release 1.1 layout's. The top's are from
+the stage's placement on the top's frozen layout, before routing, and its
+utilization adds that area to the kit update's figure. Every group of the
+top lies in the spine, its east arm or the channels' ends, and no logic
+cell is left farther than 28 um from a tile's anchor, so the top needs no
+extra group.
+
 Metal-only fixes
 ^^^^^^^^^^^^^^^^
 

@@ -445,7 +445,7 @@ dupion_pdu  30      570    63.0      25.7 um           34.79% to about
 The partition's figures are its release 1.1 layout's. The top's are from
 the stage's placement on the top's frozen layout, before routing, and its
 utilization adds that area to the kit update's figure. Every group of the
-top lies in the spine, its east arm or the channels' ends, and no logic
+top lies in the spine, its east arm or the channels, and no logic
 cell is left farther than 28 um from a tile's anchor, so the top needs no
 extra group.
 

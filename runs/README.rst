@@ -699,3 +699,9 @@ the routed partition, and ``dupion_pdu_place.png`` and
 ``pdu_group_place.png`` show both levels placed.
 
 ``dupion_pdu_final_small.png`` is a scaled copy of ``dupion_pdu_final.png``, area-averaged from 1600 x 1365 to 480 x 410 pixels with KLayout's Python module (``klayout.lay.PixelBuffer`` under /opt/eda/bin/python3).
+
+``pdu_group_spare_map.png`` maps the partition's release 1.1 layout of
+make-signoff-2: macros in blue, logic cells in grey and the 247 spare and
+tie cells in red. ``scripts/spare_map.py`` drew it from the final database
+(``openroad -python -exit scripts/spare_map.py --db
+build/spare/pdu_group/6_final.odb --out runs/pdu_group_spare_map.png``).

@@ -113,6 +113,10 @@ minutes at 2 threads): GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF
 and the SDC of both modes, with their manifest. The top's hand-off target
 needs the top's 1.1 layout and has not run.
 
+``runs/pdu_group_spare_map.png`` shows where the 13 groups landed: in the
+logic between the SRAMs and along the rows above and below them, none in
+the macro channels' empty ends.
+
 Worst paths
 -----------
 

@@ -113,9 +113,9 @@ minutes at 2 threads): GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF
 and the SDC of both modes, with their manifest. The top's hand-off target
 needs the top's 1.1 layout and has not run.
 
-``runs/pdu_group_spare_map.png`` shows where the 13 groups landed: in the
-logic between the SRAMs and along the rows above and below them, none in
-the macro channels' empty ends.
+``runs/pdu_group_spare_map.png`` shows where the 13 groups landed: among
+the logic above and below the SRAM row and in the channels between the
+SRAMs, each at the edge of the logic that its tile holds.
 
 Worst paths
 -----------

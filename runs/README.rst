@@ -681,7 +681,7 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - release_1_1.rst
    * - make-signoff-2
      - both
-     - ``make signoff`` in a fresh clone on a new machine with an empty build folder, from c17a53d: release 1.0 rebuilt with the same figures (partition ECO +21.10 / +6.63, router markers 17,762 and 17,835 after the top's first passes, partition sign-offs with records unchanged); the partition's spare stage stopped in its finishing script (clock report on tied spare flops, supply pins left open) and ran again after a3e5ccb with the script's commands
+     - ``make signoff`` in a fresh clone on a new machine with an empty build folder, from c17a53d: release 1.0 rebuilt with the same figures (partition ECO +21.10 / +6.63, router markers 17,762 and 17,835 after the top's first passes, partition sign-offs with records unchanged); the partition's spare stage stopped in its finishing script (clock report on tied spare flops, supply pins left open) and ran again after a3e5ccb with the script's commands; the top's frozen sign-off (SIGNOFF PASS, 29 checks, record unchanged), flat timing and scan shift as in make-signoff-1; the top's kit update and release 1.1 top still running at the session's landing
      - +14.17 (partition 1.1)
      - 0
      - +7.18 (partition 1.1)

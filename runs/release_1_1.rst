@@ -29,8 +29,15 @@ The rebuild matches release 1.0. The partition's ECO round ended at setup
 stage left 17,762 router markers after its first pass and the ECO round
 17,835, as in make-signoff-1. The partition's sign-off and its kit update's
 sign-off (``--record``) passed with the figures of ``runs/signoff.csv``, so
-the record was left unchanged. This machine runs these stages 2.5 to 3 times
-faster than the last one. The partition's route stage took 44 minutes (2 h 13 min in
+the record was left unchanged. The top's frozen layout was signed off at 6 cores beside its kit update
+(SIGNOFF PASS, 29 checks, 42 minutes, record unchanged), and its own checks
+gave the figures of make-signoff-1: flat timing ``func`` +67.1 ps setup at
+slow and +8.2 ps hold at fast, ``shift`` +522.3 and +8.9 ps, 0 unannotated
+nets, scan shift through 40 chains, and the floorplan check failing only
+on the pending top utilization, 34.48%. The top's kit update repeats
+kit-eco-top-1's router counts (17,831, 4,416, 3,696, 203, 55, 39, 38 after
+its first passes). This machine runs these stages 2.5 to 3 times faster
+than the last one. The partition's route stage took 44 minutes (2 h 13 min in
 make-signoff-1), its kit update 42 minutes (1 h 43 min) and the top's route
 stage 64 minutes (2 h 47 min).
 

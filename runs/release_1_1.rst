@@ -189,7 +189,12 @@ its group.
 Not done yet
 ------------
 
-The top's release 1.1 stage, its sign-off, own checks, flat timing and
-release bars, and ``make handoff-spare``, had not run when this record
-was written: the top's kit update was still being rebuilt in
-make-signoff-2.
+The top's kit update ended at 01:57 after 1 h 33 min, with setup +65.80 ps
+at slow and hold +8.33 ps at fast at the raised capacitance, as
+kit-eco-top-1. ``make signoff`` then started the kit update's top sign-off
+at 6 cores beside the top's spare stage at 8 threads. The stage placed the
+same 30 groups as the trial (570 cells, 63.0 um2, farthest logic cell
+25.7 um) and was in its first detailed-routing pass when this record was
+written. The top's release 1.1 layout, its sign-off, own checks, flat
+timing, release bars and ``make handoff-spare`` are therefore still open,
+and so are the kit update's top sign-off and own checks in this run.

@@ -69,8 +69,8 @@ and whose release bars ran at e900687 (Release 1.1: spare cells).
 Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
 and pass their release bars in make-signoff-1 (Release 1.0).
 Release 1.1 is not made yet: its partition is signed off, and the top's
-spare stage waits for the top's kit update, which make-signoff-2 is
-rebuilding on a new machine. The specification, frozen RTL, testbench,
+spare stage, started by make-signoff-2 on the rebuilt kit update, had not
+ended when this was written. The specification, frozen RTL, testbench,
 protocol models and hand-off views are done. Open items and caveats:
 
 - The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open (Release 1.1: spare cells).

@@ -20,7 +20,6 @@ synth_cores=2
 top_cores=11
 side_cores=4
 frozen_side_cores=2
-alone_cores=14
 signoff_cores=6
 kit_cores=8
 
@@ -137,6 +136,15 @@ if grep -q '^pass build-spare-pdu_group$' "$results"; then
   step build-spare-dupion_pdu make finish-spare-dupion_pdu NUM_CORES=$kit_cores
   spare_status=$?
 fi
+
+# Release 1.1's sign-off starts as soon as its layout is written, on the
+# cores that the spare stage leaves, rather than after the kit update's
+# sign-off and checks. Each sign-off run takes about 15 GB.
+spare_signoff_job=
+if [ $spare_status -eq 0 ]; then
+  ( step signoff-dupion_pdu_spare signoff run signoff/dupion_pdu_spare.toml -j $kit_cores --record ) &
+  spare_signoff_job=$!
+fi
 wait $kit_signoff_job
 step banned-dupion_pdu openroad -python -exit scripts/count_banned.py --db $kit_top --banned $banned
 step macros-dupion_pdu openroad -python -exit scripts/compare_macros.py --start $top --db $kit_top
@@ -157,7 +165,7 @@ step flat-timing-eco env FLAT_OUT=build/flat/eco \
 
 # Release 1.1 of the top, its sign-off and own checks
 [ $spare_status -eq 0 ] || finish
-step signoff-dupion_pdu_spare signoff run signoff/dupion_pdu_spare.toml -j $alone_cores --record
+wait $spare_signoff_job
 step banned-dupion_pdu_spare openroad -python -exit scripts/count_banned.py --db $spare_top --banned $banned
 step macros-dupion_pdu_spare openroad -python -exit scripts/compare_macros.py --start $kit_top --db $spare_top
 step floorplan-dupion_pdu_spare make check-floorplan-dupion_pdu TOP_CHECK_DB=$spare_top

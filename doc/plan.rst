@@ -532,6 +532,20 @@ comes with its report, so the bench's check at the write ports sees every
 done report. The memories and the clock gate are cut to free outputs,
 because their data do not matter here, and the partition's own assertions
 are left out, because they hold only under the top's credits. The same
-proof fails on a copy whose writer reports at beat 1, one edge early. What
-stays unchecked is the top's header path between the arbiter's claim and
-the partition's write port.
+proof fails on a copy whose writer reports at beat 1, one edge early.
+
+A third k-induction proof (``make formal-claim``, SymbiYosys with z3)
+covers the top's header path. From the first reset, the header bus shows
+each claim exactly four cycles after the arbiter shows it, with the
+partition select, cluster and thread that the claim names, and shows no
+other header. The proof runs the header path's gated stage clocks through
+a behavioural model of the kit's clock gate (the enable passes while the
+clock is low), cuts the sequence-table SRAMs to free outputs and assumes
+only that the arbiter's claim comes with the E1 valid, which the header
+path asserts in every bench run. It fails on a copy that takes the
+partition select from E3 instead of E4. What no proof covers is the
+partition between its ``hb_`` input and its write ports: that a cluster's
+port carries only headers that came in for that cluster. The bench sees
+only the ports, so it checks that every header written is an admitted
+packet, written once and on a free thread, but not which cluster the
+arbiter named for it.

@@ -9,7 +9,9 @@
 # make model      protocol model checks (outside CI)
 # make formal-credit  the arbiter's slot credit proof (outside CI)
 # make formal-done    the partition's done report proof (outside CI)
+# make formal-dispatch  the partition's dispatch proof (outside CI)
 # make formal-claim   the header path's claim proof (outside CI)
+# make formal         all four
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test

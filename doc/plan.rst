@@ -543,9 +543,22 @@ a behavioural model of the kit's clock gate (the enable passes while the
 clock is low), cuts the sequence-table SRAMs to free outputs and assumes
 only that the arbiter's claim comes with the E1 valid, which the header
 path asserts in every bench run. It fails on a copy that takes the
-partition select from E3 instead of E4. What no proof covers is the
-partition between its ``hb_`` input and its write ports: that a cluster's
-port carries only headers that came in for that cluster. The bench sees
-only the ports, so it checks that every header written is an admitted
-packet, written once and on a free thread, but not which cluster the
-arbiter named for it.
+partition select from E3 instead of E4.
+
+A fourth k-induction proof (``make formal-dispatch``) covers the partition
+between its ``hb_`` input and its write ports. From the first reset, every
+header that comes in for a cluster is in exactly one place (the input
+register, the cluster's queue, its writer bank, the read in flight or the
+port) until its beat 2 leaves that cluster's port, so a beat 2 never shows
+at a port that has no header outstanding. It assumes only that no header
+comes in for a cluster that already holds ``QUEUE_DEPTH``, which the
+credit proof gives. It fails on a copy that loads a bank's beats into the
+port of the next position.
+
+Each of the four proofs assumes what another one proves: the credit proof
+needs done reports that name a cluster holding a header, which the header,
+dispatch and done proofs give in turn, and the dispatch proof needs the
+queue room that the credit proof gives. Every assumption concerns inputs
+that depend on earlier cycles only, so the chain holds by induction over
+the cycles from reset. That last step is argued here and is not a proof
+that a tool has run on the whole top.

@@ -1,12 +1,12 @@
-# Proofs of the arbiter's slot credits, the partition's done reports and the
-# header path's claims, each also on a planted fault
+# Proofs of the arbiter's slot credits, the partition's done reports and
+# dispatch, and the header path's claims, each also on a planted fault
 
 FORMAL_BUILD_DIR ?= $(if $(BUILD_DIR),$(BUILD_DIR),$(CURDIR)/build)
 FORMAL_DIR := $(FORMAL_BUILD_DIR)/formal
 FORMAL_TIMEOUT ?= 3600
 FORMAL_SBY ?= sby
 
-.PHONY: formal-credit formal-done formal-claim formal
+.PHONY: formal-credit formal-done formal-dispatch formal-claim formal
 
 # $(call formal_proof,NAME,RTL FILE,FAILING ASSERTION)
 # Both runs read the sources relative to the checkout, so sby starts here.
@@ -59,7 +59,10 @@ $(eval $(call formal_proof,credit,rtl/top/pdu_arbiter.sv,pdu_arbiter_credit: g_b
 # A done report sent with beat 1, one edge before its beat 2
 $(eval $(call formal_proof,done,rtl/group/pdu_group_writer.sv,pdu_group_done: g_cluster\[[0-7]\]\.done_beat))
 
+# Beats loaded into the port of the next position in the bank
+$(eval $(call formal_proof,dispatch,rtl/group/pdu_group.sv,pdu_group_dispatch: g_cluster\[[0-7]\]\.beat_has_header))
+
 # The header bus's partition select taken one stage early
 $(eval $(call formal_proof,claim,rtl/top/pdu_header_path.sv,pdu_header_claim: g_partition\[[0-3]\]\.claim_partition))
 
-formal: formal-credit formal-done formal-claim
+formal: formal-credit formal-done formal-dispatch formal-claim

@@ -78,7 +78,7 @@ protocol models and hand-off views are done. Open items and caveats:
 - No run has yet gone from an empty build folder to the end in one invocation. In make-signoff-2 the partition's spare steps ran again by hand with the script's commands after a fix (Release 1.0; Release 1.1: spare cells).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
-- The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. Every bench run checks this at the cluster write ports, `make formal-done` proves that each done report comes with its beat 2, and `make formal-claim` that the header bus carries each claim to the cluster it names. No proof covers the partition from its `hb_` input to its write ports (specification, section Verification).
+- The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. `make formal-claim`, `formal-dispatch` and `formal-done` prove the three links from the claim to the done report, each assuming what another proves. The chain between them is argued in the specification, section Verification, and no tool runs it on the whole top.
 - SRAM figures rest on the kit's typical-only SRAM models and are estimates (Release 1.0).
 
 ## Testing
@@ -112,6 +112,7 @@ and `make finish-spare-dupion_pdu`.
 | `make model` | Murphi models of the claim protocol and the tag pipeline |
 | `make formal-credit` | the arbiter's slot credit proof, also on a planted fault (about 15 minutes, outside CI) |
 | `make formal-done` | the partition's done report proof, also on a planted fault (seconds, outside CI) |
+| `make formal-dispatch` | the partition's dispatch proof, also on a planted fault (seconds, outside CI) |
 | `make formal-claim` | the header path's claim proof, also on a planted fault (two minutes, outside CI) |
 | `make xcheck-rtl`, `xcheck-netlist` | four-state reset simulation in Icarus |
 | `make signoff-eco` | the kit update's ECO and sign-off alone, from the frozen final databases |

@@ -689,6 +689,16 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - partition 1.1: 24,451 cells, 13 spare groups, 53.90%
      - release_1_1.rst
+   * - make-signoff-3
+     - both
+     - ``make signoff`` in a fresh clone of f1e9bbc on another new machine with an empty build folder, about 1.7 times slower than make-signoff-2's: the partition's frozen build, kit update and release 1.1 with their sign-offs (SIGNOFF PASS, 28, 29 and 29 checks, records unchanged) and own checks, all from make alone; the top's frozen build in its ECO round at the session's landing
+     - +14.17 (partition 1.1)
+     - 0
+     - +7.18 (partition 1.1)
+     - 0
+     - 0
+     - partition 1.1: 24,451 cells, 13 spare groups, 53.90%
+     - release_1_1.rst
 
 Pictures
 --------

@@ -165,6 +165,18 @@ Each check written for this release was run once on a bad input:
 - ``make bench-done-check`` and ``make formal-done`` fail their planted
   faults by design, and ``scripts/path_excerpts.py`` stops on a missing
   report.
+- ``make formal-claim`` and ``make formal-dispatch``, added after
+  make-signoff-2, prove in 2 and 5 seconds and find their planted faults
+  in 74 and 7 seconds: the header bus's partition select taken from E3
+  (``claim_partition``), and a bank's beats loaded into the port of the
+  next position (``beat_has_header``). A first planted fault for the
+  dispatch proof, beats 1 and 2 sent to the round robin's next choice, was
+  found only through the proof's strengthening assertions: it moves a
+  header to a cluster that still holds one, so within 12 cycles no beat 2
+  leaves a port without an outstanding header. The port mix-up replaced
+  it as the planted fault. The proof with its strengthening does not pass
+  on either copy: the first gives a trace from reset that breaks
+  ``header_places`` at step 8, and the second an induction failure.
 
 Trials
 ------
@@ -186,8 +198,8 @@ make-signoff-2, with the partition's 1.1 views: 30 groups, 570 cells and
 the farthest logic cell (``u_header/u_tagger/_2078_``) lies 25.7 um from
 its group.
 
-Not done yet
-------------
+Where make-signoff-2 stopped
+----------------------------
 
 The top's kit update ended at 01:57 after 1 h 33 min, with setup +65.80 ps
 at slow and hold +8.33 ps at fast at the raised capacitance, as
@@ -198,3 +210,55 @@ same 30 groups as the trial (570 cells, 63.0 um2, farthest logic cell
 written. The top's release 1.1 layout, its sign-off, own checks, flat
 timing, release bars and ``make handoff-spare`` are therefore still open,
 and so are the kit update's top sign-off and own checks in this run.
+
+make-signoff-3
+--------------
+
+The machine was replaced again, and the build folder was empty once more.
+``make signoff`` ran in a fresh clone of f1e9bbc from 02:17, with ``build``
+pointing to an empty folder and no step run by hand. This machine runs the
+stages about 1.7 times slower than make-signoff-2's: the partition's route
+stage took 73 minutes (44), its kit update 69 minutes (42) and the top's
+route stage 110 minutes (64).
+
+Release 1.0 rebuilt with the same figures so far. The partition's ECO
+round ended at +21.10 ps setup at SS and +6.63 ps hold at FF, and the top's
+first detailed-routing pass left 17,762 markers, as in make-signoff-1 and
+make-signoff-2. The partition's sign-offs passed with their records
+unchanged, and so did its own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off
+     - Setup SS / hold FF
+     - Own checks
+   * - Frozen
+     - SIGNOFF PASS, 28 checks (44 min at 2 cores)
+     - +24.8 / +6.8 ps
+     - floorplan, scan shift, four-state netlist
+   * - Kit update
+     - SIGNOFF PASS, 29 checks (30 min at 4 cores)
+     - +14.4 / +7.25 ps
+     - 0 banned, macros unmoved, floorplan, scan shift
+   * - Release 1.1
+     - SIGNOFF PASS, 29 checks (24 min at 4 cores)
+     - +14.17 / +7.18 ps
+     - 0 banned, macros unmoved, floorplan, scan shift
+
+This is the first run in which the partition's release 1.1 went from an
+empty build folder to its sign-off and own checks with no step run by hand.
+Its spare stage repeated make-signoff-2's figures: 13 groups, 247 cells and
+27.3 um2, the farthest logic cell (``hold7936``) 26.7 um from
+``spare_x4_y2``, 0 router markers, and +9.46 / +7.12 ps in the stage's own
+timing at the raised capacitance.
+
+The top's frozen build was in its ECO round when this record was written,
+so its kit update, its release 1.1 layout and every sign-off of the top
+are still open. At this machine's speed the chain from an empty folder to
+the top's 1.1 release bars takes about 12 hours: about 1 h 50 min
+for the partition, 4 h 30 min for the top's frozen build and, scaled from
+make-signoff-2, about 2 h 40 min for the top's kit update, 1 h 15 min for
+its spare stage and 2 h for its 1.1 sign-off and release bars. On
+make-signoff-2's machine the same chain takes about 7.5 hours.

@@ -51,6 +51,8 @@ cells, on a 36 um grid (specification, section Spare cells; integration
 notes, section Spare cells). Its figures are from make-signoff-2, a clean
 `make signoff` on an empty build folder, whose stages ran at commit a3e5ccb
 and whose release bars ran at e900687 (Release 1.1: spare cells).
+make-signoff-3, at f1e9bbc, repeated the partition's figures with every
+step run by make.
 
 | Figure | Partition | Top |
 |---|---|---|
@@ -68,14 +70,16 @@ and whose release bars ran at e900687 (Release 1.1: spare cells).
 
 Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
 and pass their release bars in make-signoff-1 (Release 1.0).
-Release 1.1 is not made yet: its partition is signed off, and the top's
-spare stage, started by make-signoff-2 on the rebuilt kit update, had not
-ended when this was written. The specification, frozen RTL, testbench,
+Release 1.1 is not made yet. Its partition is signed off, from an empty
+build folder through make alone in make-signoff-3. The top's 1.1 has not
+been reached: in make-signoff-2 its spare stage was routing when its
+record was written, and in make-signoff-3, on a slower machine, the top's frozen
+build was still running. The specification, frozen RTL, testbench,
 protocol models and hand-off views are done. Open items and caveats:
 
 - The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open (Release 1.1: spare cells).
 - Top logic utilization is 34.48% against 52%, the one pending row (Top closure trials to global route).
-- No run has yet gone from an empty build folder to the end in one invocation. In make-signoff-2 the partition's spare steps ran again by hand with the script's commands after a fix (Release 1.0; Release 1.1: spare cells).
+- No run has yet gone from an empty build folder to the end in one invocation. make-signoff-3 took the partition's three builds through sign-off with no step by hand, but from an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's (Release 1.1: spare cells).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
 - The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. `make formal-claim`, `formal-dispatch` and `formal-done` prove the three links from the claim to the done report, each assuming what another proves. The chain between them is argued in the specification, section Verification, and no tool runs it on the whole top.

@@ -254,6 +254,14 @@ Its spare stage repeated make-signoff-2's figures: 13 groups, 247 cells and
 ``spare_x4_y2``, 0 router markers, and +9.46 / +7.12 ps in the stage's own
 timing at the raised capacitance.
 
+Beside the top's build, the release bars then passed on this layout
+(``signoff run signoff/pdu_group_spare.toml --release -j 4``, 24 minutes)::
+
+    SIGNOFF PASS pdu_group_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and ``make`` wrote the partition's 1.1 hand-off views again, with a
+manifest that names f1e9bbc.
+
 The top's frozen build was in its ECO round when this record was written,
 so its kit update, its release 1.1 layout and every sign-off of the top
 are still open. At this machine's speed the chain from an empty folder to

@@ -52,7 +52,7 @@ notes, section Spare cells). Its figures are from make-signoff-2, a clean
 `make signoff` on an empty build folder, whose stages ran at commit a3e5ccb
 and whose release bars ran at e900687 (Release 1.1: spare cells).
 make-signoff-3, at f1e9bbc, repeated the partition's figures with every
-step run by make.
+step run by make, and its release bars and hand-off views after it.
 
 | Figure | Partition | Top |
 |---|---|---|
@@ -64,7 +64,7 @@ step run by make.
 | Utilization, SLVT share | 53.90%, 9.46% | -- |
 | Static IR drop, clock slew at TT | 0.246%, 32.7 ps | -- |
 | Cells | 24,451 | -- |
-| Hand-off views (`make handoff-spare`) | built, manifest at 60ab48b | -- |
+| Hand-off views (`make handoff-spare`) | built at 60ab48b and f1e9bbc | -- |
 
 ## Status
 

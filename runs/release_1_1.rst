@@ -223,8 +223,8 @@ route stage 110 minutes (64).
 
 Release 1.0 rebuilt with the same figures so far. The partition's ECO
 round ended at +21.10 ps setup at SS and +6.63 ps hold at FF, and the top's
-first detailed-routing pass left 17,762 markers, as in make-signoff-1 and
-make-signoff-2. The partition's sign-offs passed with their records
+first detailed-routing passes left 17,762 markers in the route stage and
+17,835 in the ECO round, as in make-signoff-1 and make-signoff-2. The partition's sign-offs passed with their records
 unchanged, and so did its own checks:
 
 .. list-table::
@@ -262,7 +262,8 @@ Beside the top's build, the release bars then passed on this layout
 and ``make`` wrote the partition's 1.1 hand-off views again, with a
 manifest that names f1e9bbc.
 
-The top's frozen build was in its ECO round when this record was written,
+The top's frozen build was in the late router passes of its ECO round (43
+markers after the seventh) when this record was written,
 so its kit update, its release 1.1 layout and every sign-off of the top
 are still open. At this machine's speed the chain from an empty folder to
 the top's 1.1 release bars takes about 12 hours: about 1 h 50 min

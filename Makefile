@@ -56,7 +56,8 @@ test:
 # the kit update's ECO and the spare cells of release 1.1, each with its
 # sign-off (scripts/signoff_build.sh). The kit update starts from the frozen
 # final databases whatever their sign-off said, so a frozen miss is reported
-# at the end.
+# at the end. SIGNOFF_FROM=top restarts at the top's frozen build in a build
+# folder whose partition steps have all passed (see the script).
 signoff:
 	scripts/signoff_build.sh
 

@@ -5,7 +5,38 @@ cd "$(dirname "$0")/.."
 log_dir=build/signoff-build
 mkdir -p "$log_dir"
 results=$log_dir/results.txt
-: > "$results"
+
+# Restart point. From an empty folder the whole run can take longer than a
+# working day on a slow machine. `make signoff SIGNOFF_FROM=top` starts at
+# the top's frozen build in a build folder where an earlier run has passed
+# every partition step: it keeps those results, runs the partition's make
+# stages again and stops if they change any of its final databases, since
+# the kept sign-off results would then be stale. The partition's sign-offs
+# and own checks are not run again.
+from=${SIGNOFF_FROM:-}
+partition_steps="synth-dupion_pdu build-pdu_group signoff-pdu_group floorplan-pdu_group
+  scan-pdu_group xcheck-netlist build-kit-pdu_group signoff-pdu_group_eco banned-pdu_group
+  macros-pdu_group floorplan-pdu_group_eco scan-pdu_group_eco build-spare-pdu_group
+  signoff-pdu_group_spare banned-pdu_group_spare macros-pdu_group_spare
+  floorplan-pdu_group_spare scan-pdu_group_spare"
+partition_dbs="build/pdu_group/6_final.odb build/eco/pdu_group/6_final.odb build/spare/pdu_group/6_final.odb"
+case "$from" in
+  '') : > "$results" ;;
+  top)
+    missing=
+    for s in $partition_steps; do
+      grep -qx "pass $s" "$results" 2>/dev/null || missing="$missing $s"
+    done
+    if [ -n "$missing" ]; then
+      echo "signoff: SIGNOFF_FROM=top needs an earlier pass of every partition step in $results; missing:$missing"
+      exit 1
+    fi
+    kept=$(mktemp)
+    for s in $partition_steps; do echo "pass $s"; done > "$kept"
+    mv "$kept" "$results"
+    ;;
+  *) echo "signoff: SIGNOFF_FROM must be empty or top, not '$from'"; exit 1 ;;
+esac
 
 # The top is built against the finished partition's views.
 export PARTITION_VIEW_STAGE=6_final
@@ -56,6 +87,20 @@ banned=build/eco/kit/banned_cells.txt
 spare_group=build/spare/pdu_group/6_final.odb
 spare_top=build/spare/dupion_pdu/6_final.odb
 
+if [ "$from" = top ]; then
+  # The partition's stages are up to date, or the kept results are void
+  before=$(sha256sum $partition_dbs)
+  step resume-partition make synth-dupion_pdu finish-pdu_group finish-kit-pdu_group views-kit-pdu_group \
+    finish-spare-pdu_group views-spare-pdu_group NUM_CORES=$side_cores || finish
+  if [ "$(sha256sum $partition_dbs)" != "$before" ]; then
+    echo "FAIL resume-unchanged" >> "$results"
+    echo "signoff: the partition's make stages changed its final databases; run make signoff from an empty SIGNOFF_FROM"
+    finish
+  fi
+  echo "pass resume-unchanged" >> "$results"
+  side_status=0
+else
+
 # Partition, and the top's synthesis beside it
 step synth-dupion_pdu make synth-dupion_pdu NUM_CORES=$synth_cores &
 synth_job=$!
@@ -99,11 +144,15 @@ frozen_side_job=$!
   wait $spare_side_job
 ) &
 side_job=$!
+fi
+
 step build-dupion_pdu make finish-dupion_pdu NUM_CORES=$top_cores
 top_status=$?
-wait $side_job
-side_status=$?
-wait $frozen_side_job
+if [ "$from" != top ]; then
+  wait $side_job
+  side_status=$?
+  wait $frozen_side_job
+fi
 [ $top_status -eq 0 ] || finish
 
 # Top sign-off and own checks on the frozen layouts, beside the top's kit

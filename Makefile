@@ -56,8 +56,9 @@ test:
 # the kit update's ECO and the spare cells of release 1.1, each with its
 # sign-off (scripts/signoff_build.sh). The kit update starts from the frozen
 # final databases whatever their sign-off said, so a frozen miss is reported
-# at the end. SIGNOFF_FROM=top restarts at the top's frozen build in a build
-# folder whose partition steps have all passed (see the script).
+# at the end. SIGNOFF_FROM=top or SIGNOFF_FROM=last takes an earlier run up
+# again in the same build folder, keeping the steps that passed while their
+# inputs are unchanged (see the script).
 signoff:
 	scripts/signoff_build.sh
 

@@ -6,22 +6,30 @@ log_dir=build/signoff-build
 mkdir -p "$log_dir"
 results=$log_dir/results.txt
 
-# Restart point. From an empty folder the whole run can take longer than a
-# working day on a slow machine. `make signoff SIGNOFF_FROM=top` starts at
-# the top's frozen build in a build folder where an earlier run has passed
-# every partition step: it keeps those results, runs the partition's make
-# stages again and stops if they change any of its final databases, since
-# the kept sign-off results would then be stale. The partition's sign-offs
-# and own checks are not run again.
+# Restart points. From an empty folder the whole run can take longer than a
+# working day on a slow machine, so it can be taken up again in the same
+# build folder:
+#   SIGNOFF_FROM=top   keeps the passed partition steps of the last run and
+#                      runs the top's steps again;
+#   SIGNOFF_FROM=last  keeps every step that passed in earlier runs.
+# Make stages always run again; make's stamps leave an up-to-date stage
+# alone. If one of them changes a final database that existed before, no
+# kept result is used from then on. A kept sign-off is used only while every
+# input that its report.json lists still has the same SHA-256, and if one has
+# changed no kept result is used from then on. A kept own check stands while
+# no database has changed; its script is not compared, so after a change to
+# an own check's script run from the start. Kept steps are logged as kept.
 from=${SIGNOFF_FROM:-}
+kept=$log_dir/kept.txt
 partition_steps="synth-dupion_pdu build-pdu_group signoff-pdu_group floorplan-pdu_group
   scan-pdu_group xcheck-netlist build-kit-pdu_group signoff-pdu_group_eco banned-pdu_group
   macros-pdu_group floorplan-pdu_group_eco scan-pdu_group_eco build-spare-pdu_group
   signoff-pdu_group_spare banned-pdu_group_spare macros-pdu_group_spare
   floorplan-pdu_group_spare scan-pdu_group_spare"
-partition_dbs="build/pdu_group/6_final.odb build/eco/pdu_group/6_final.odb build/spare/pdu_group/6_final.odb"
 case "$from" in
-  '') : > "$results" ;;
+  '')
+    rm -f "$kept"
+    ;;
   top)
     missing=
     for s in $partition_steps; do
@@ -31,12 +39,21 @@ case "$from" in
       echo "signoff: SIGNOFF_FROM=top needs an earlier pass of every partition step in $results; missing:$missing"
       exit 1
     fi
-    kept=$(mktemp)
-    for s in $partition_steps; do echo "pass $s"; done > "$kept"
-    mv "$kept" "$results"
+    for s in $partition_steps; do echo "pass $s"; done > "$kept.new"
+    mv "$kept.new" "$kept"
     ;;
-  *) echo "signoff: SIGNOFF_FROM must be empty or top, not '$from'"; exit 1 ;;
+  last)
+    if [ ! -s "$results" ] && [ ! -s "$kept" ]; then
+      echo "signoff: SIGNOFF_FROM=last needs an earlier run's $results"
+      exit 1
+    fi
+    cat "$kept" "$results" 2>/dev/null | grep '^pass ' | grep -v '^pass \(preflight\|resume-\)' \
+      | sort -u > "$kept.new"
+    mv "$kept.new" "$kept"
+    ;;
+  *) echo "signoff: SIGNOFF_FROM must be empty, top or last, not '$from'"; exit 1 ;;
 esac
+: > "$results"
 
 # The top is built against the finished partition's views.
 export PARTITION_VIEW_STAGE=6_final
@@ -54,19 +71,78 @@ frozen_side_cores=2
 signoff_cores=6
 kit_cores=8
 
+# Final databases of the make stages, to see whether a stage was rebuilt
+stage_outputs() {
+  case $1 in
+    synth-dupion_pdu) echo build/dupion_pdu/1_synth.v ;;
+    build-pdu_group) echo build/pdu_group/6_final.odb ;;
+    build-kit-pdu_group) echo build/eco/pdu_group/6_final.odb ;;
+    build-spare-pdu_group) echo build/spare/pdu_group/6_final.odb ;;
+    build-dupion_pdu) echo build/dupion_pdu/6_final.odb ;;
+    build-kit-dupion_pdu) echo build/eco/dupion_pdu/6_final.odb ;;
+    build-spare-dupion_pdu) echo build/spare/dupion_pdu/6_final.odb ;;
+  esac
+}
+
+# A kept sign-off stands while every input that its report lists is unchanged
+kept_pass() {
+  local name=$1
+  case $name in
+    signoff-*)
+      python3 - "build/signoff/${name#signoff-}/report.json" <<'PY'
+import hashlib, json, os, sys
+try:
+    report = json.load(open(sys.argv[1]))
+    inputs = report["inputs"]
+except (OSError, ValueError, KeyError):
+    sys.exit(1)
+if report.get("verdict") != "PASS" or not inputs:
+    sys.exit(1)
+for path, digest in inputs.items():
+    if not os.path.isfile(path):
+        sys.exit(1)
+    h = hashlib.sha256()
+    with open(path, "rb") as f:
+        for block in iter(lambda: f.read(1 << 20), b""):
+            h.update(block)
+    if h.hexdigest() != digest:
+        sys.exit(1)
+PY
+      ;;
+  esac
+}
+
 step() {
   local name=$1
   shift
+  local outputs before=
+  outputs=$(stage_outputs "$name")
+  if [ -z "$outputs" ] && [ -s "$kept" ] && grep -qx "pass $name" "$kept"; then
+    if kept_pass "$name"; then
+      echo "pass $name" >> "$results"
+      echo "-- $(date -u '+%F %T') $name: kept from an earlier run"
+      return 0
+    fi
+    rm -f "$kept"
+    echo "-- $name: the inputs of its earlier pass changed, so no kept result is used from here on"
+  fi
+  [ -n "$outputs" ] && [ -f "$outputs" ] && before=$(sha256sum "$outputs")
   echo "== $(date -u '+%F %T') $name: $*"
+  local status=0
   if "$@" > "$log_dir/$name.log" 2>&1; then
     echo "pass $name" >> "$results"
     echo "-- $(date -u '+%F %T') $name: pass"
   else
+    status=1
     echo "FAIL $name" >> "$results"
     echo "-- $(date -u '+%F %T') $name: FAIL"
     tail -5 "$log_dir/$name.log"
-    return 1
   fi
+  if [ -n "$before" ] && [ -e "$kept" ] && [ "$(sha256sum "$outputs" 2>/dev/null)" != "$before" ]; then
+    rm -f "$kept"
+    echo "-- $name rebuilt $outputs: no kept result is used from here on"
+  fi
+  return $status
 }
 
 finish() {
@@ -86,20 +162,6 @@ kit_top=build/eco/dupion_pdu/6_final.odb
 banned=build/eco/kit/banned_cells.txt
 spare_group=build/spare/pdu_group/6_final.odb
 spare_top=build/spare/dupion_pdu/6_final.odb
-
-if [ "$from" = top ]; then
-  # The partition's stages are up to date, or the kept results are void
-  before=$(sha256sum $partition_dbs)
-  step resume-partition make synth-dupion_pdu finish-pdu_group finish-kit-pdu_group views-kit-pdu_group \
-    finish-spare-pdu_group views-spare-pdu_group NUM_CORES=$side_cores || finish
-  if [ "$(sha256sum $partition_dbs)" != "$before" ]; then
-    echo "FAIL resume-unchanged" >> "$results"
-    echo "signoff: the partition's make stages changed its final databases; run make signoff from an empty SIGNOFF_FROM"
-    finish
-  fi
-  echo "pass resume-unchanged" >> "$results"
-  side_status=0
-else
 
 # Partition, and the top's synthesis beside it
 step synth-dupion_pdu make synth-dupion_pdu NUM_CORES=$synth_cores &
@@ -144,15 +206,12 @@ frozen_side_job=$!
   wait $spare_side_job
 ) &
 side_job=$!
-fi
 
 step build-dupion_pdu make finish-dupion_pdu NUM_CORES=$top_cores
 top_status=$?
-if [ "$from" != top ]; then
-  wait $side_job
-  side_status=$?
-  wait $frozen_side_job
-fi
+wait $side_job
+side_status=$?
+wait $frozen_side_job
 [ $top_status -eq 0 ] || finish
 
 # Top sign-off and own checks on the frozen layouts, beside the top's kit

@@ -102,7 +102,11 @@ prints one line per step and ends with `ci: N passed, N failed`.
 then builds every level to GDS with its sign-off runs, which write
 `runs/signoff.csv`, and own checks, then the kit update's ECO of both levels
 and the stages built on it, each with the same (about 13 hours of machine
-time for release 1.0, outside CI). Once that record is committed,
+time for release 1.0, outside CI). `make signoff SIGNOFF_FROM=last` takes
+an interrupted run up again in the same build folder: make stages run again
+and are left alone by their stamps, and a step that passed is kept while the
+databases and the inputs listed in its sign-off report are unchanged
+(`SIGNOFF_FROM=top` keeps only the partition's steps). Once that record is committed,
 `make release` runs the release bars (`signoff run --release`) of every
 build. `make handoff` writes GDS, LEF, Liberty for SS, TT and FF, netlist,
 SPEF and SDC for `func` and `shift` of every build, each with a manifest

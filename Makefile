@@ -42,7 +42,7 @@ export PYTHON_EXE
 -include tests/formal/formal.mk
 -include tests/done_check/done_check.mk
 
-.PHONY: test bench early check-floorplan signoff release
+.PHONY: test bench early check-floorplan signoff signoff-driver-check release
 
 # Function of both levels: lock, design, testbench and mutants
 bench:
@@ -61,6 +61,10 @@ test:
 # inputs are unchanged (see the script).
 signoff:
 	scripts/signoff_build.sh
+
+# The restart points of make signoff, on stub tools (seconds)
+signoff-driver-check:
+	tests/signoff_driver/run.sh
 
 # Release bars on the layouts that make signoff built and signed off, once
 # its runs/signoff.csv is committed: a release run compares the figures with

@@ -51,6 +51,9 @@ step early-dupion_pdu signoff run signoff/dupion_pdu.toml --early build/dupion_p
 # The bench's done report check on one forced bad report
 step bench-done-check make bench-done-check
 
+# The restart points of make signoff, on stub tools
+step signoff-driver-check make signoff-driver-check
+
 wait "$bench_job"
 for level in pdu_group dupion_pdu; do
   step "bench-$level" bash -c "cat build/ci/function-$level.log; exit \$(cat build/ci/function-$level.rc)"

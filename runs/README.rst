@@ -699,6 +699,16 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - partition 1.1: 24,451 cells, 13 spare groups, 53.90%
      - release_1_1.rst
+   * - make-signoff-3, taken up again
+     - dupion_pdu
+     - ``make signoff SIGNOFF_FROM=top`` in the same clone and build folder at 4b868b4, keeping the partition's passed steps: the top's ECO round from its start (17,835 markers after the first pass, 3 at the end), frozen sign-off SIGNOFF PASS (29 checks, record unchanged) and own checks as in make-signoff-1; kit update with kit-eco-top-1's figures and SIGNOFF PASS (30 checks, record unchanged); the spare stage placed 30 groups, and its incremental route left 296 markers (spare flops' M2 shapes under the kit update's M2 wires, tie-low nets shorted), so its finishing script stopped
+     - +65.80 (kit update)
+     - 0
+     - +8.33 (kit update)
+     - 0
+     - 0
+     - top kit update: 55,191 cells
+     - release_1_1.rst
 
 Pictures
 --------

@@ -271,3 +271,95 @@ for the partition, 4 h 30 min for the top's frozen build and, scaled from
 make-signoff-2, about 2 h 40 min for the top's kit update, 1 h 15 min for
 its spare stage and 2 h for its 1.1 sign-off and release bars. On
 make-signoff-2's machine the same chain takes about 7.5 hours.
+
+make-signoff-3, taken up again
+------------------------------
+
+The session's stop ended make-signoff-3 in the last router passes of the
+top's ECO round, but the build folder was kept. ``make signoff`` gained
+restart points for this (``SIGNOFF_FROM``, in the driver's header). The
+run was taken up at 07:57 in the same clone, pulled to 4b868b4, with
+``make signoff SIGNOFF_FROM=top``. It kept the partition's 18 passed steps,
+ran the partition's make stages again (2 seconds, every final database
+unchanged) and started the top's ECO round from its beginning. Between
+f1e9bbc and 4b868b4 only the driver, the Makefile's comments and the
+formal proofs changed, so no stage or sign-off input differs.
+
+The top's frozen build repeated release 1.0. Its ECO round again left
+17,835 markers after the first pass and 3 at the end, the finishing script
+removed the supply stacks at those 3, and the timing at the raised
+capacitance was +67.05 ps setup at slow and +8.22 ps hold at fast, as in
+make-signoff-1. The build ended at 09:35 (1 h 38 min for the ECO round and
+the finish). Its sign-off then ran at 6 cores beside the kit update::
+
+    SIGNOFF PASS dupion_pdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+in 67 minutes, with ``runs/signoff.csv`` unchanged. The own checks gave
+make-signoff-1's figures: flat timing ``func`` +67.1 ps setup at slow and
++8.2 ps hold at fast, ``shift`` +522.3 and +8.9 ps, 0 unannotated nets;
+scan shift through 40 chains (1,289 shift cycles); SLVT share 12.35%; and
+the floorplan check failing only on the pending top utilization
+(``FAIL top logic utilization 34.48% is outside 52.0 +/- 2.0%``).
+
+The top's kit update took 2 h 9 min at 8 threads, with kit-eco-top-1's
+router counts (17,831 after the first pass, 1 at the end, one supply stack
+removed) and timing (+65.80 ps setup at slow, +8.33 ps hold at fast).
+Its sign-off ran at 6 cores beside the top's spare stage::
+
+    SIGNOFF PASS dupion_pdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+in 64 minutes, with ``runs/signoff.csv`` unchanged. Its own checks gave
+make-signoff-1's figures: 0 banned instances, the 8 macros where the frozen
+build put them, SLVT share 9.55% and 10.69%, flat timing at the raised
+capacitance ``func`` +65.8 ps setup at slow and +8.3 ps hold at fast,
+``shift`` +520.3 and +10.8 ps with 0 unannotated nets, scan shift through
+40 chains, and the floorplan check again failing only on the pending top
+utilization (34.79%).
+
+The top's spare stage started at 11:44 at 8 threads. It placed the same
+30 groups as the trial (570 cells, 63.0 um2, the farthest logic cell
+``u_header/u_tagger/_2078_`` 25.7 um from ``spare_x2_y4``). Its detailed
+route left 443 markers after the first pass and 308 after the second, then
+stopped on a pin with no access point::
+
+    [ERROR DRT-1231] Pin u_header/e4_header\[26\]$_DFF_P_/SI does not have access point
+    detailed_route, attempt 1: DRT-1231
+    DRT-1231 on {u_header/e4_header\[26\]$_DFF_P_/SI}: wires removed from 59 nets
+
+The router's retry, written for this error in the top's ECO round, took the
+wires off the 59 nets around that pin and started the router again. The
+second attempt went from 840 markers to 296 by its sixth pass and then
+stayed at exactly 296 through the 64th, so the stage wrote its layout with
+296 markers left::
+
+    router violations: 296
+    WARNING: 296 router violations left, see .../reports/spare.drc.rpt
+
+All but the metal spacing pairs name a spare. On M2 there are 90 shorts
+between a spare group's tie-low net and a kit-update net, 50 shorts between
+a spare flop (``SDFHx1``) and a kit-update net, and 22 end-of-line and
+spacing markers of the same kind, with 116 spacing markers between
+kit-update nets on M1 and M2 around them; 25 of the 30 groups have at least
+one. The markers point to the flop. ``SDFHx1`` has its ``D``, ``SE`` and
+``SI`` pins and an obstruction on M2, and the stage puts it into sites
+that only filler held, under M2 wires of the kit update. The incremental
+route keeps those wires unless they carry a marker, and over 59 passes it
+did not clear the flops' shorts or reach the tie-low pins beside them. Why
+the partition's stage, with the same mix, left 0 was not looked into.
+
+The fix is for the top's stage to take the wires off every net whose M1 to
+M3 shapes touch a spare's own pin or obstruction shapes, before the
+incremental route, so the router routes those nets again around the
+spares, as the retry does around a pin. A trial of the query on the
+partition's 1.1 layout, walking each net's wire with ``dbWirePathItr``,
+found 405 nets whose M1 to M3 shapes cross a spare's outline (90 s), so the
+test must use the cells' shapes and not their outlines, or the router would
+route far more nets than it needs to. The finishing script then stopped on the first marker whose source is
+a cell rather than a net, since it only removes supply stacks at
+net-to-net markers::
+
+    Error: spare_finish.tcl, 16 router report .../reports/spare.drc.rpt: source 'inst:spare_x0_y3_SDFHx1_1' is not a net
+
+The fix was found too late in the session to be written and run, so the
+top's release 1.1 layout, its sign-off, own checks, flat timing, release
+bars and ``make handoff-spare`` are still open.

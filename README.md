@@ -52,14 +52,18 @@ notes, section Spare cells). Its figures are from make-signoff-2, a clean
 `make signoff` on an empty build folder, whose stages ran at commit a3e5ccb
 and whose release bars ran at e900687 (Release 1.1: spare cells).
 make-signoff-3, at f1e9bbc, repeated the partition's figures with every
-step run by make, and its release bars and hand-off views after it.
+step run by make, and its release bars and hand-off views after it. Taken
+up again at 4b868b4 with `SIGNOFF_FROM=top`, it placed the top's 30 groups
+as the trial had, but the incremental route left 296 markers where spare
+flops sit under the kit update's M2 wires, and the stage stopped in its
+finishing script.
 
 | Figure | Partition | Top |
 |---|---|---|
 | Sign-off, release bars | SIGNOFF PASS (29 checks), PASS (30 checks) | not yet run |
 | Setup SS / hold FF | +14.2 / +7.2 ps | -- |
-| Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 in a trial placement |
-| Farthest logic cell from a group | 26.7 um (limit 32 um) | -- |
+| Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 placed, 296 router markers |
+| Farthest logic cell from a group | 26.7 um (limit 32 um) | 25.7 um (limit 32 um) |
 | Start cells moved, banned instances | 0, 0 | -- |
 | Utilization, SLVT share | 53.90%, 9.46% | -- |
 | Static IR drop, clock slew at TT | 0.246%, 32.7 ps | -- |
@@ -72,14 +76,15 @@ Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
 and pass their release bars in make-signoff-1 (Release 1.0).
 Release 1.1 is not made yet. Its partition is signed off, from an empty
 build folder through make alone in make-signoff-3. The top's 1.1 has not
-been reached: in make-signoff-2 its spare stage was routing when its
-record was written, and in make-signoff-3, on a slower machine, the top's frozen
-build was still running. The specification, frozen RTL, testbench,
+been reached. In make-signoff-2 its spare stage was still routing at the
+session's landing, and in make-signoff-3 it left 296 router markers. make-signoff-3
+rebuilt the top's frozen layout and kit update with release 1.0's figures,
+and both gave SIGNOFF PASS with their records unchanged. The specification, frozen RTL, testbench,
 protocol models and hand-off views are done. Open items and caveats:
 
-- The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open (Release 1.1: spare cells).
+- The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open. Its spare stage leaves 296 router markers: the spare flops' M2 pins and obstruction sit under the kit update's M2 wires, which the incremental route keeps. The stage must take the wires off the nets that touch the spares' shapes before routing (Release 1.1: spare cells, make-signoff-3 taken up again).
 - Top logic utilization is 34.48% against 52%, the one pending row (Top closure trials to global route).
-- No run has yet gone from an empty build folder to the end in one invocation. make-signoff-3 took the partition's three builds through sign-off with no step by hand, but from an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's (Release 1.1: spare cells).
+- No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again in its build folder with `SIGNOFF_FROM=top` (Release 1.1: spare cells).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
 - The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. `make formal-claim`, `formal-dispatch` and `formal-done` prove the three links from the claim to the done report, each assuming what another proves. The chain between them is argued in the specification, section Verification, and no tool runs it on the whole top.

@@ -341,25 +341,37 @@ a spare flop (``SDFHx1``) and a kit-update net, and 22 end-of-line and
 spacing markers of the same kind, with 116 spacing markers between
 kit-update nets on M1 and M2 around them; 25 of the 30 groups have at least
 one. The markers point to the flop. ``SDFHx1`` has its ``D``, ``SE`` and
-``SI`` pins and an obstruction on M2, and the stage puts it into sites
-that only filler held, under M2 wires of the kit update. The incremental
-route keeps those wires unless they carry a marker, and over 59 passes it
-did not clear the flops' shorts or reach the tie-low pins beside them. Why
-the partition's stage, with the same mix, left 0 was not looked into.
+``SI`` pins and four obstruction rectangles on M2, and the stage puts it
+into sites that only filler held, under M2 wiring of the kit update. For
+example the short between ``u_ingress/_00753_`` and ``spare_x0_y3_SDFHx1_1``
+at (19.939, 121.644)-(20.183, 121.662) lies on the flop's obstruction from
+19.836 to 20.183 um, where the net runs on M2 to ``hold18798/A`` in the row
+above. The incremental route kept such wires, and over 59 passes it did
+not clear the shorts or reach the tie-low pins beside them. Why the
+partition's stage, with the same mix, left 0 was not looked into.
 
-The fix is for the top's stage to take the wires off every net whose M1 to
-M3 shapes touch a spare's own pin or obstruction shapes, before the
+The intended fix is for the top's stage to take the wires off every net
+whose M1 to M3 shapes touch a spare's pin or obstruction shapes before the
 incremental route, so the router routes those nets again around the
-spares, as the retry does around a pin. A trial of the query on the
-partition's 1.1 layout, walking each net's wire with ``dbWirePathItr``,
-found 405 nets whose M1 to M3 shapes cross a spare's outline (90 s), so the
-test must use the cells' shapes and not their outlines, or the router would
-route far more nets than it needs to. The finishing script then stopped on the first marker whose source is
+spares, as the retry does around a pin. A query written for it walks each
+net's wire with ``dbWirePathItr`` from Tcl. On the top's spare layout it
+found 33 nets in 396 s, but not the nets of the markers: the wire of
+``u_ingress/_00753_`` that it returns has no M2 shape at the marker, so the
+shape there is one that the path walk does not return, most likely a patch
+that the router added. The query needs every wire shape (``dbWireShapeItr``,
+which the Tcl interface of this OpenROAD does not offer, or the wire
+decoder) before it can stand in the flow, so it was not committed. On the
+partition's 1.1 layout it found 18 nets near spare shapes where the router
+had left no marker, so its test is also stricter than the rules.
+
+The finishing script then stopped on the first marker whose source is
 a cell rather than a net, since it only removes supply stacks at
 net-to-net markers::
 
     Error: spare_finish.tcl, 16 router report .../reports/spare.drc.rpt: source 'inst:spare_x0_y3_SDFHx1_1' is not a net
 
-The fix was found too late in the session to be written and run, so the
-top's release 1.1 layout, its sign-off, own checks, flat timing, release
-bars and ``make handoff-spare`` are still open.
+The top's release 1.1 layout, its sign-off, own checks, flat timing,
+release bars and ``make handoff-spare`` are therefore still open. The
+driver ended with 33 steps passed and 3 failed: the top's spare stage, and
+the floorplan check of the top's frozen and kit update layouts on the
+pending top utilization.

@@ -82,7 +82,7 @@ rebuilt the top's frozen layout and kit update with release 1.0's figures,
 and both gave SIGNOFF PASS with their records unchanged. The specification, frozen RTL, testbench,
 protocol models and hand-off views are done. Open items and caveats:
 
-- The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open. Its spare stage leaves 296 router markers: the spare flops' M2 pins and obstruction sit under the kit update's M2 wires, which the incremental route keeps. The stage must take the wires off the nets that touch the spares' shapes before routing (Release 1.1: spare cells, make-signoff-3 taken up again).
+- The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open. Its spare stage leaves 296 router markers: the spare flops' M2 pins and obstruction sit under the kit update's M2 wires, which the incremental route keeps. The stage is to take the wires off the nets that touch the spares' shapes before routing; a first query for those nets missed the router's patches and was not committed (Release 1.1: spare cells, make-signoff-3 taken up again).
 - Top logic utilization is 34.48% against 52%, the one pending row (Top closure trials to global route).
 - No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again in its build folder with `SIGNOFF_FROM=top` (Release 1.1: spare cells).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).

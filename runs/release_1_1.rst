@@ -358,9 +358,12 @@ net's wire with ``dbWirePathItr`` from Tcl. On the top's spare layout it
 found 33 nets in 396 s, but not the nets of the markers: the wire of
 ``u_ingress/_00753_`` that it returns has no M2 shape at the marker, so the
 shape there is one that the path walk does not return, most likely a patch
-that the router added. The query needs every wire shape (``dbWireShapeItr``,
-which the Tcl interface of this OpenROAD does not offer, or the wire
-decoder) before it can stand in the flow, so it was not committed. On the
+that the router added. The query needs every wire shape before it can stand in the flow, so it
+was not committed. Neither the Tcl nor the Python interface of this
+OpenROAD offers ``dbWireShapeItr``, so that means the wire decoder. A
+simpler way is a second router attempt that takes the wires off the
+kit-update nets that the first attempt's markers name beside a spare, as
+the retry does for DRT-1231. On the
 partition's 1.1 layout it found 18 nets near spare shapes where the router
 had left no marker, so its test is also stricter than the rules.
 

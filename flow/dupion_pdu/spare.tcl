@@ -10,6 +10,46 @@ source $flow_dir/common/spare.tcl
 
 set_thread_count $spare_threads
 
+# The signal nets that a router report's markers name, as nets of the block.
+# A source is a net or an instance; the supplies and the instances are left
+# out. Any other line in a marker stops the stage.
+proc marker_nets {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set names {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [regexp {^violation type: } $line] ||
+        [regexp {^\s+bbox = \(} $line]} {
+      continue
+    }
+    if {![regexp {^\s+srcs: (.*)$} $line -> sources]} {
+      error "router report $path: unparsed line '$line'"
+    }
+    # Names keep their escapes (u_header\/stage2_clk), so the line is split
+    # on blanks and not read as a Tcl list.
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      } elseif {![regexp {^inst:} $source]} {
+        error "router report $path: source '$source' is neither a net nor an instance"
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "router report $path names net $name, which is not in the block"
+    }
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 set out_dir $::env(OUT_DIR)
 set kit_dir $::env(KIT_DIR)
 set view_dir $::env(VIEW_DIR)
@@ -64,10 +104,28 @@ if {$reach > $spare_reach} {
 }
 
 # tie nets
-# The kit update's wires stay. Markers left are reported, and the finishing
-# script removes the supply stacks that they touch, as after the kit update.
+# The kit update's wires stay. A spare cell lands in sites that only filler
+# held, and at the top a spare flop's M2 pins and obstructions can fall under
+# kit-update M2 wires that pass over those sites. The router does not move
+# wires that it did not lay in the run, so such shorts stay from pass to
+# pass (296 markers from pass 6 to pass 64 in make-signoff-3), and the first
+# round stops after a few passes. Each later round takes the wires off every
+# signal net that a marker names, the spares' tie nets included, and routes
+# again along the global route's guides: on make-signoff-3's database one
+# such round took 199 nets and left no marker. Markers left are reported,
+# and the finishing script removes the supply stacks that they touch, as
+# after the kit update.
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
-set markers [detailed_route_with_retry $report.drc.rpt]
+set markers [detailed_route_with_retry $report.drc.rpt [list -droute_end_iter $spare_first_route_passes]]
+set round 1
+while {$markers > 0 && $round < $spare_route_rounds} {
+  file copy -force $report.drc.rpt $report.drc.$round.rpt
+  set nets [marker_nets $report.drc.rpt]
+  incr round
+  puts "route round $round: $markers markers, wires removed from [destroy_wires $nets] of [llength $nets] named nets"
+  set markers [detailed_route_with_retry $report.drc.rpt]
+}
+puts "router violations after $round rounds: $markers"
 if {$markers > 0} {
   puts "WARNING: $markers router violations left, see $report.drc.rpt"
 }

@@ -35,3 +35,11 @@ set spare_reach 32.0
 # threads
 # The detailed router's result depends on the thread count, so it is fixed.
 set spare_threads 8
+
+# router
+# Rounds of detailed routing at most; each after the first routes again the
+# nets named by the markers of the one before. The first round's markers
+# under kept wires were all there by pass 6 in the first trial and stayed to
+# pass 64, so the first round ends after spare_first_route_passes passes.
+set spare_route_rounds 3
+set spare_first_route_passes 8

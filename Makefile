@@ -42,7 +42,7 @@ export PYTHON_EXE
 -include tests/formal/formal.mk
 -include tests/done_check/done_check.mk
 
-.PHONY: test bench early check-floorplan signoff signoff-driver-check release
+.PHONY: test bench early check-floorplan signoff signoff-driver-check spare-markers-check release
 
 # Function of both levels: lock, design, testbench and mutants
 bench:
@@ -65,6 +65,11 @@ signoff:
 # The restart points of make signoff, on stub tools (seconds)
 signoff-driver-check:
 	tests/signoff_driver/run.sh
+
+# The top spare stage's router-report reader on good and bad reports
+# (seconds)
+spare-markers-check:
+	tests/spare_markers/run.sh
 
 # Release bars on the layouts that make signoff built and signed off, once
 # its runs/signoff.csv is committed: a release run compares the figures with

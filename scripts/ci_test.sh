@@ -54,6 +54,9 @@ step bench-done-check make bench-done-check
 # The restart points of make signoff, on stub tools
 step signoff-driver-check make signoff-driver-check
 
+# The top spare stage's router-report reader, on good and bad reports
+step spare-markers-check make spare-markers-check
+
 wait "$bench_job"
 for level in pdu_group dupion_pdu; do
   step "bench-$level" bash -c "cat build/ci/function-$level.log; exit \$(cat build/ci/function-$level.rc)"

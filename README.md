@@ -97,8 +97,10 @@ the four-state reset check, `signoff run --only lock,design,bench,mutants,covera
 at both levels, synthesis and the partition's flow through global placement with
 its checks, `signoff run --early` at both levels, the floorplan check and
 `make bench-done-check`, which sees the bench's done report check fail on one
-forced bad report, and `make signoff-driver-check`, which runs the restart
-points of `make signoff` on stub tools. It prints one line per step and ends with `ci: N passed, N failed`.
+forced bad report, `make signoff-driver-check`, which runs the restart
+points of `make signoff` on stub tools, and `make spare-markers-check`, which
+runs the top spare stage's router-report reader on one good and five bad
+reports. It prints one line per step and ends with `ci: N passed, N failed`.
 
 ## Sign-off, release and hand-off
 

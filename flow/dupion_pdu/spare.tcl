@@ -54,8 +54,22 @@ set out_dir $::env(OUT_DIR)
 set kit_dir $::env(KIT_DIR)
 set view_dir $::env(VIEW_DIR)
 set sdc $::env(SDC)
-file mkdir $out_dir/reports
+file mkdir $out_dir/reports $out_dir/logs
 set report $out_dir/reports/spare
+
+# sessions
+# The router keeps its own copy of the design from its first run in a
+# session and does not read the database again, so wires taken off in the
+# database stay in its copy: in make-signoff-3 (second restart) two more
+# rounds in one session took the wires off 199 nets and ended with the same
+# 296 markers at the same places. Each round of detailed routing therefore
+# runs in an OpenROAD session of its own on the database that the one before
+# wrote. Session 0 places the spares; session N is routing round N, and the
+# last round fills, writes and judges the stage's database.
+set round [expr {[info exists ::env(SPARE_ROUND)] ? $::env(SPARE_ROUND) : 0}]
+if {![string is integer -strict $round] || $round < 0 || $round > $spare_route_rounds} {
+  error "SPARE_ROUND is '$round', not 0 to $spare_route_rounds"
+}
 
 set corners {slow fast typical}
 read_kit_lefs
@@ -65,16 +79,16 @@ foreach corner $corners {
   dict set views $corner $view_dir/${partition_master}_$corner.lib
 }
 read_eco_liberty $corners $views
-read_db $::env(IN_DB)
+if {$round == 0} {
+  read_db $::env(IN_DB)
+} else {
+  read_db $out_dir/5_3_round[expr {$round - 1}].odb
+}
 
 # As in the kit update, M8 and M9 keep the route stage's values.
 set_estimation_rc $kit_dir/setRC.tcl {M8 8.4e-3 M9 8.9e-3}
 set_kit_dont_use
 source $kit_dir/dont_use.tcl
-
-remove_fillers
-set old_cells [cell_snapshot]
-set old_fixed [fixed_snapshot]
 
 # routing state of the kit update's wiring
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -84,48 +98,84 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.2
-global_route -start_incremental
 
-# spare groups
-set logic [spare_logic_cells]
-set anchors [spare_anchors $logic $spare_pitch $spare_min_cells $spare_fill_reach]
-set groups [insert_spare_groups $anchors $spare_mix $spare_tie $spare_tie_loads]
-legalize_changed $old_cells
-check_only_spares_changed $old_cells
-# Supply pins first: global_connect skips do-not-touch cells.
-global_connect
-keep_spares $groups
-set area [report_spares $groups $report.cells.rpt]
-lassign [spare_reach $logic $groups] reach far_cell far_group
-puts [format "spares: %d groups, %d cells, %.1f um2; farthest logic cell %s, %.1f um from %s" \
-  [dict size $groups] [llength [concat {*}[dict values $groups]]] $area $far_cell $reach $far_group]
-if {$reach > $spare_reach} {
-  error [format "logic cell %s is %.1f um from the nearest spare group, over %.1f" $far_cell $reach $spare_reach]
+if {$round == 0} {
+  foreach old [glob -nocomplain $out_dir/5_3_round*.odb $out_dir/5_3_eco*.odb $report.drc*.rpt] {
+    file delete $old
+  }
+  remove_fillers
+  set old_cells [cell_snapshot]
+  set fixed [open $out_dir/5_3_fixed.txt w]
+  puts $fixed [fixed_snapshot]
+  close $fixed
+  global_route -start_incremental
+
+  # spare groups
+  set logic [spare_logic_cells]
+  set anchors [spare_anchors $logic $spare_pitch $spare_min_cells $spare_fill_reach]
+  set groups [insert_spare_groups $anchors $spare_mix $spare_tie $spare_tie_loads]
+  legalize_changed $old_cells
+  check_only_spares_changed $old_cells
+  # Supply pins first: global_connect skips do-not-touch cells.
+  global_connect
+  keep_spares $groups
+  set area [report_spares $groups $report.cells.rpt]
+  lassign [spare_reach $logic $groups] reach far_cell far_group
+  puts [format "spares: %d groups, %d cells, %.1f um2; farthest logic cell %s, %.1f um from %s" \
+    [dict size $groups] [llength [concat {*}[dict values $groups]]] $area $far_cell $reach $far_group]
+  if {$reach > $spare_reach} {
+    error [format "logic cell %s is %.1f um from the nearest spare group, over %.1f" $far_cell $reach $spare_reach]
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
+  write_stage $out_dir/5_3_round0.odb
+
+  # routing rounds, each in a session of its own
+  for {set next 1} {$next <= $spare_route_rounds} {incr next} {
+    set ::env(SPARE_ROUND) $next
+    puts "route round $next: [file tail $out_dir]/logs/5_3_round$next.log"
+    exec openroad -exit -no_init -threads $spare_threads -log $out_dir/logs/5_3_round$next.log \
+      [info script] >@ stdout 2>@ stderr
+    if {[file exists $out_dir/5_3_eco.odb]} {
+      break
+    }
+    if {![file exists $out_dir/5_3_round$next.odb]} {
+      error "route round $next wrote neither 5_3_eco.odb nor 5_3_round$next.odb"
+    }
+  }
+  if {![file exists $out_dir/5_3_eco.odb]} {
+    error "no route round wrote 5_3_eco.odb"
+  }
+  exit
 }
 
 # tie nets
 # The kit update's wires stay. A spare cell lands in sites that only filler
 # held, and at the top a spare flop's M2 pins and obstructions can fall under
 # kit-update M2 wires that pass over those sites. The router does not move
-# wires that it did not lay in the run, so such shorts stay from pass to
+# wires that it did not lay in its session, so such shorts stay from pass to
 # pass (296 markers from pass 6 to pass 64 in make-signoff-3), and the first
 # round stops after a few passes. Each later round takes the wires off every
-# signal net that a marker names, the spares' tie nets included, and routes
-# again along the global route's guides: on make-signoff-3's database one
-# such round took 199 nets and left no marker. Markers left are reported,
-# and the finishing script removes the supply stacks that they touch, as
-# after the kit update.
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
-set markers [detailed_route_with_retry $report.drc.rpt [list -droute_end_iter $spare_first_route_passes]]
-set round 1
-while {$markers > 0 && $round < $spare_route_rounds} {
-  file copy -force $report.drc.rpt $report.drc.$round.rpt
-  set nets [marker_nets $report.drc.rpt]
-  incr round
-  puts "route round $round: $markers markers, wires removed from [destroy_wires $nets] of [llength $nets] named nets"
-  set markers [detailed_route_with_retry $report.drc.rpt]
+# signal net that the markers of the round before name, the spares' tie nets
+# included, and routes them again in a new session: on make-signoff-3's
+# database one such round took 199 nets and left no marker. Markers left
+# after the last round are reported, and the finishing script removes the
+# supply stacks that they touch, as after the kit update.
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+set options {}
+if {$round == 1} {
+  set options [list -droute_end_iter $spare_first_route_passes]
+} else {
+  set nets [marker_nets $report.drc.[expr {$round - 1}].rpt]
+  puts "route round $round: wires removed from [destroy_wires $nets] of [llength $nets] nets named by round [expr {$round - 1}]'s markers"
 }
-puts "router violations after $round rounds: $markers"
+set markers [detailed_route_with_retry $report.drc.rpt $options]
+puts "route round $round: $markers router violations"
+if {$markers > 0 && $round < $spare_route_rounds} {
+  file copy -force $report.drc.rpt $report.drc.$round.rpt
+  write_stage $out_dir/5_3_round$round.odb
+  exit
+}
 if {$markers > 0} {
   puts "WARNING: $markers router violations left, see $report.drc.rpt"
 }
@@ -133,7 +183,9 @@ if {$markers > 0} {
 # fill
 fill_rows
 report_cell_summary $report.summary.rpt
-check_fixed_unchanged $old_fixed
+set fixed [open $out_dir/5_3_fixed.txt]
+check_fixed_unchanged [read $fixed]
+close $fixed
 write_stage $out_dir/5_3_eco.odb
 
 # after

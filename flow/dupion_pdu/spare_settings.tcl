@@ -37,9 +37,10 @@ set spare_reach 32.0
 set spare_threads 8
 
 # router
-# Rounds of detailed routing at most; each after the first routes again the
-# nets named by the markers of the one before. The first round's markers
-# under kept wires were all there by pass 6 in the first trial and stayed to
-# pass 64, so the first round ends after spare_first_route_passes passes.
+# Rounds of detailed routing at most, each in a session of its own; each
+# after the first routes again the nets named by the markers of the one
+# before. In make-signoff-3 the first pass left 443 markers and the second
+# 308, against the 296 under kept wires that stayed to pass 64, so the first
+# round ends after spare_first_route_passes passes.
 set spare_route_rounds 3
-set spare_first_route_passes 8
+set spare_first_route_passes 2

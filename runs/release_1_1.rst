@@ -378,3 +378,56 @@ release bars and ``make handoff-spare`` are therefore still open. The
 driver ended with 33 steps passed and 3 failed: the top's spare stage, and
 the floorplan check of the top's frozen and kit update layouts on the
 pending top utilization.
+
+make-signoff-3, the top's spare routing
+---------------------------------------
+
+The top's spare stage was given a second router round at fbecf73: after a
+first route of eight passes, every signal net that the markers name loses
+its wires and the router runs again, up to three rounds. The run was taken
+up again at 14:19 with ``make signoff SIGNOFF_FROM=last``, which kept the
+33 passed steps and ran only the top's spare stage. It placed the same 30
+groups. The first round went as before: 443 and 308 markers after its first
+two passes, the same DRT-1231 on ``u_header/e4_header[26]$_DFF_P_/SI`` with
+the wires of 59 nets taken off, then 840, 599, 611, 356, 323 and 296
+(3,792 s). The second round took the wires off the 199 nets that those
+markers name and ended at 296 again (1,015, 332, 329, 297 and then 296 for
+four passes), and its 296 markers were the same 296, type, nets and box,
+as the first round's. The router had not seen the wires go: its
+``Reading design`` message appears once in the session, at its first run,
+so each later run in the session routes the copy of the design that it
+read then. The third round was stopped by hand at 16:04.
+
+A trial script, run by hand and not committed, did the same on
+make-signoff-3's 296-marker database in a new session: read the database,
+take the filler out, start and end an incremental global route, take the
+wires off the 199 nets and route. It left 719, 36, 33, 3, 3 and then 0
+markers (2,274 s at 8 threads).
+
+At 2d13e5d the stage runs each routing round in an OpenROAD session of its
+own (``flow/dupion_pdu/spare.tcl``, section sessions): session 0 places the
+spares and writes ``5_3_round0.odb``, round N reads the database that round
+N-1 wrote, and the last round fills, writes and judges ``5_3_eco.odb``. The
+first round now ends after two passes. The top's router-report reader is
+tested on good and bad reports by ``make spare-markers-check`` (in CI),
+which was seen to fail on a reader that keeps the supply nets and on one
+that reads the sources as a Tcl list.
+
+The run was taken up again at 16:06 with ``SIGNOFF_FROM=last``. The spare
+stage placed the same 30 groups (570 cells, 63.0 um2, farthest logic cell
+25.7 um). Round 1 gave 443 and 308 markers, the same DRT-1231 and retry,
+then 840, 599 and 611 (2,839 s). Round 2 took the wires off the 207 nets
+that those markers name and gave 754, 41, 36, 2, 2 and 0 markers
+(1,513 s). The stage's judgement at the raised capacitance::
+
+    corner    setup_wns    setup_tns   hold_wns     hold_tns
+    slow          65.34         0.00      23.91         0.00
+    fast         310.89         0.00       8.81         0.00
+    after spare cells, extracted, raised capacitance: design rule violations slew 0 capacitance 0 fanout 0
+
+The 9,999 macros, partitions and pins were unchanged, the finishing script
+found 0 router markers and removed no supply stack, and the layout holds
+55,761 cells (55,191 and the 570 spares) at a cell area of 7,288.3 um2. The
+stage and its finish took 1 h 19 min. ``runs/dupion_pdu_spare_map.png``
+shows the 30 groups (red) along the spine, its east arm and the channels;
+``scripts/spare_map.py`` drew it from ``build/spare/dupion_pdu/6_final.odb``.

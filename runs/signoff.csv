@@ -31,6 +31,22 @@ dupion_pdu_eco,setup_slack_ns,0.065799
 dupion_pdu_eco,synth_cells,38661
 dupion_pdu_eco,timed_endpoints,53584
 dupion_pdu_eco,wire_length_um,641580
+dupion_pdu_spare,bench_header_latency_cycles,9
+dupion_pdu_spare,bench_packets_per_cycle,1
+dupion_pdu_spare,bench_release_latency_cycles,4
+dupion_pdu_spare,cell_area_um2,7144.77
+dupion_pdu_spare,core_area_um2,113338
+dupion_pdu_spare,die_area_um2,114803
+dupion_pdu_spare,excepted_endpoints,8
+dupion_pdu_spare,exceptions,6
+dupion_pdu_spare,hold_slack_ns,0.008811
+dupion_pdu_spare,max_delays_ns,1.764
+dupion_pdu_spare,period_ns,1.17647
+dupion_pdu_spare,power_mw,228.01
+dupion_pdu_spare,setup_slack_ns,0.065337
+dupion_pdu_spare,synth_cells,38661
+dupion_pdu_spare,timed_endpoints,53584
+dupion_pdu_spare,wire_length_um,642042
 pdu_group,bench_header_latency_cycles,9
 pdu_group,bench_packets_per_cycle,1
 pdu_group,bench_release_latency_cycles,4

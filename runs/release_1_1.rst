@@ -431,3 +431,44 @@ found 0 router markers and removed no supply stack, and the layout holds
 stage and its finish took 1 h 19 min. ``runs/dupion_pdu_spare_map.png``
 shows the 30 groups (red) along the spine, its east arm and the channels;
 ``scripts/spare_map.py`` drew it from ``build/spare/dupion_pdu/6_final.odb``.
+
+The top's 1.1 sign-off ran at 8 cores once the stage was finished::
+
+    SIGNOFF PASS dupion_pdu_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+in 30 minutes, and ``--record`` wrote its 16 figures to
+``runs/signoff.csv`` (setup +65.34 ps at SS, hold +8.81 ps at FF, cell area
+7,144.77 um2, 228.01 mW). Its own checks then passed: 0 banned instances of
+812,656; the 8 macros where the kit update put them; scan shift through 40
+chains (1,289 shift cycles); SLVT share 10.58% of 55,761 cells, no SLVT
+flop; and flat timing on the sign-off's netlists and parasitics, ``func``
++65.3 ps setup at slow and +8.8 ps hold at fast, ``shift`` +520.3 and
++10.7 ps, 0 unannotated nets. The floorplan check failed only on the
+pending top utilization, 35.08% on this layout (34.79% on the kit
+update's). The driver ended with 38 passed and 3 failed, the three top
+floorplan checks.
+
+Worst paths of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/dupion_pdu/release_1_1_worst_paths.txt`` holds the worst path of
+each check of the top's 1.1 sign-off. ``scripts/path_excerpts.py`` took
+the first path of each report until f267e8e, which at the top, whose
+reports hold one section a path group, was the first group's and not the
+worst; it now takes the path with the least slack. Its partition file is
+the same when written again from make-signoff-3's partition run.
+
+- ``func`` setup at SS, +65.3 ps: ``u_ingress/read_pointer`` drives about
+  100 loads through three buffer levels into the parser's port-select
+  logic, 13 cells deep, to ``u_header/e1_port_select[5]``. The read
+  pointer's fanout and the depth of the port select bound it; it is the
+  kit update's path (+65.8 ps there), and no spare is on it.
+- ``func`` hold at FF, +8.8 ps: ``u_header/u_tagger/last_row[50]`` to a
+  register file's ``wdata_in[21]``, against the SRAM model's 50 ps hold
+  time. That hold time and the ECO round's hold margin bound it.
+- ``shift`` setup at SS, +520.3 ps: ``rst_n`` to the core reset
+  synchronizer's first stage under its 588 ps ``set_max_delay``
+  (Constraints), which bounds it; every clocked path has more at the
+  100 MHz shift clock.
+- ``shift`` hold at FF, +8.8 ps: the same path and figure as in ``func``,
+  since the register file's write path is timed alike in both modes.

@@ -8,12 +8,19 @@ from pathlib import Path
 CHECKS = [("setup", "SS"), ("hold", "FF")]
 
 
-def first_path(report):
+def worst_path(report):
+    """The path with the least slack; a report holds one or more path groups, each with its own paths"""
     text = report.read_text()
-    match = re.search(r"^Startpoint:.*?slack \((?:MET|VIOLATED)\)\s*$", text, re.S | re.M)
-    if match is None:
+    paths = re.findall(r"^Startpoint:.*?slack \((?:MET|VIOLATED)\)\s*$", text, re.S | re.M)
+    if not paths:
         raise ValueError(f"{report}: no path with a slack line")
-    return match.group(0)
+    slacks = []
+    for path in paths:
+        match = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)\s*$", path, re.M)
+        if match is None:
+            raise ValueError(f"{report}: a path whose slack line has no figure")
+        slacks.append(float(match.group(1)))
+    return paths[slacks.index(min(slacks))]
 
 
 def condense(path):
@@ -49,7 +56,7 @@ def main():
             if not report.is_file():
                 sys.exit(f"path_excerpts: {report} is missing")
             try:
-                path = first_path(report)
+                path = worst_path(report)
             except ValueError as error:
                 sys.exit(f"path_excerpts: {error}")
             sections.append(f"\n## {mode} {check} {corner}\n{condense(path)}")

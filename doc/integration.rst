@@ -145,14 +145,18 @@ flops sit on no clock tree and no scan chain. A group's cells are listed
 with their places in the spare stage's report
 (``build/spare/LEVEL/reports/spare.cells.rpt``).
 
-=========  ======  =====  =========  ==================  ===========
-Level      Groups  Cells  Area um2   Farthest logic, um  Utilization
-=========  ======  =====  =========  ==================  ===========
-pdu_group  13      247    27.3       26.7                53.90%
-=========  ======  =====  =========  ==================  ===========
+==========  ======  =====  =========  ==================  ===========
+Level       Groups  Cells  Area um2   Farthest logic, um  Utilization
+==========  ======  =====  =========  ==================  ===========
+pdu_group   13      247    27.3       26.7                53.90%
+dupion_pdu  30      570    63.0       25.7                35.08%
+==========  ======  =====  =========  ==================  ===========
 
-The utilization is the partition's floorplan check on its release 1.1
-layout, 53.76% before the spares. A fix uses a spare by clearing its
+The utilization is the floorplan check on each level's release 1.1
+layout: the partition's core, 53.76% before the spares, and the top's
+logic region, 34.79% before them. The top's groups lie along the spine,
+its east arm and the channels between the partitions; its port-buffer
+bands hold only the cluster ports' buffers and get none. A fix uses a spare by clearing its
 do-not-touch flag, cutting its inputs from the tie net and wiring it in
 V1 and the signal layers above. Cells, places, fill and taps stay, so the
 base layers need no new masks. The specification, section Spare cells,

@@ -438,16 +438,15 @@ spare area well inside the 0.24% that is left.
 Level       Groups  Cells  Area um2  Farthest logic    Utilization
 ==========  ======  =====  ========  ================  ===================
 pdu_group   13      247    27.3      26.7 um           53.76% to 53.90%
-dupion_pdu  30      570    63.0      25.7 um           34.79% to about
-                                                       35.1% (logic region)
+dupion_pdu  30      570    63.0      25.7 um           34.79% to 35.08%
+                                                       (logic region)
 ==========  ======  =====  ========  ================  ===================
 
-The partition's figures are its release 1.1 layout's. The top's are from
-the stage's placement on the top's frozen layout, before routing, and its
-utilization adds that area to the kit update's figure. Every group of the
-top lies in the spine, its east arm or the channels, and no logic
-cell is left farther than 28 um from a tile's anchor, so the top needs no
-extra group.
+Both levels' figures are from their release 1.1 layouts (make-signoff-3),
+and each utilization is the floorplan check's before and after the
+spares. Every group of the top lies in the spine, its east arm or the
+channels, and no logic cell is left farther than 28 um from a tile's
+anchor, so the top needs no extra group.
 
 Metal-only fixes
 ^^^^^^^^^^^^^^^^

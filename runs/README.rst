@@ -709,6 +709,16 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - top kit update: 55,191 cells
      - release_1_1.rst
+   * - make-signoff-3, the top's spare routing
+     - dupion_pdu
+     - ``make signoff SIGNOFF_FROM=last`` in the same clone at fbecf73 (a second router round in the same session: the same 296 markers after taking the wires off 199 nets, stopped) and at 2d13e5d (each router round in a session of its own), keeping 33 passed steps: the top's spare stage with 611 markers after its two-pass first round and 0 after its second (207 nets routed again); sign-off SIGNOFF PASS (30 checks, 30 minutes at 8 cores, recorded), 0 banned, macros unmoved, 40 chains, SLVT 10.58%, flat timing ``func`` +65.3 / +8.8 ps and ``shift`` +520.3 / +10.7 ps; ``make handoff-spare`` for the top
+     - +65.34 (top 1.1)
+     - 0
+     - +8.81 (top 1.1)
+     - 0
+     - 0
+     - top 1.1: 55,761 cells, 30 spare groups, 35.08%
+     - release_1_1.rst
 
 Pictures
 --------
@@ -725,3 +735,6 @@ make-signoff-2: macros in blue, logic cells in grey and the 247 spare and
 tie cells in red. ``scripts/spare_map.py`` drew it from the final database
 (``openroad -python -exit scripts/spare_map.py --db
 build/spare/pdu_group/6_final.odb --out runs/pdu_group_spare_map.png``).
+``dupion_pdu_spare_map.png`` maps the top's release 1.1 layout of
+make-signoff-3 in the same way, with its 570 spare and tie cells in 30
+groups, drawn from ``build/spare/dupion_pdu/6_final.odb``.

@@ -48,43 +48,42 @@ Release 1.1 adds spare cells to the kit update's layouts, so that a later
 fix can be made in metal alone: groups of 14 spares (NAND2, NOR2, INV,
 AND2, AO21, OA21, AO22, XOR2, BUFx4 and two SDFH flops) with their tie
 cells, on a 36 um grid (specification, section Spare cells; integration
-notes, section Spare cells). Its figures are from make-signoff-2, a clean
-`make signoff` on an empty build folder, whose stages ran at commit a3e5ccb
-and whose release bars ran at e900687 (Release 1.1: spare cells).
-make-signoff-3, at f1e9bbc, repeated the partition's figures with every
-step run by make, and its release bars and hand-off views after it. Taken
-up again at 4b868b4 with `SIGNOFF_FROM=top`, it placed the top's 30 groups
-as the trial had, but the incremental route left 296 markers where spare
-flops sit under the kit update's M2 wires, and the stage stopped in its
-finishing script.
+notes, section Spare cells). Every figure below is from make-signoff-3, a
+`make signoff` in a clean clone with its own build folder: it started at
+f1e9bbc, stopped at a session's end and was taken up again with
+`SIGNOFF_FROM=top` at 4b868b4 and with `SIGNOFF_FROM=last` at 2d13e5d, the
+commit of the top's spare stage and sign-off (Release 1.1: spare cells).
 
 | Figure | Partition | Top |
 |---|---|---|
-| Sign-off, release bars | SIGNOFF PASS (29 checks), PASS (30 checks) | not yet run |
-| Setup SS / hold FF | +14.2 / +7.2 ps | -- |
-| Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 placed, 296 router markers |
+| Sign-off | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| Release bars | PASS (30 checks) | running at landing |
+| Setup SS / hold FF | +14.2 / +7.2 ps | +65.3 / +8.8 ps (flat +65.3 / +8.8) |
+| Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 |
 | Farthest logic cell from a group | 26.7 um (limit 32 um) | 25.7 um (limit 32 um) |
-| Start cells moved, banned instances | 0, 0 | -- |
-| Utilization, SLVT share | 53.90%, 9.46% | -- |
-| Static IR drop, clock slew at TT | 0.246%, 32.7 ps | -- |
-| Cells | 24,451 | -- |
-| Hand-off views (`make handoff-spare`) | built at 60ab48b and f1e9bbc | -- |
+| Start cells moved, banned instances | 0, 0 | 0, 0 |
+| Router markers | 0 | 0 |
+| Utilization, SLVT share | 53.90%, 9.46% | 35.08% (open), 10.58% |
+| Static IR drop, clock slew at TT | 0.246%, 32.7 ps | 0.95%, 36.3 ps |
+| Cells | 24,451 | 55,761 |
+| Hand-off views (`make handoff-spare`) | built at f1e9bbc | built at 2d13e5d |
 
 ## Status
 
 Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
-and pass their release bars in make-signoff-1 (Release 1.0).
-Release 1.1 is not made yet. Its partition is signed off, from an empty
-build folder through make alone in make-signoff-3. The top's 1.1 has not
-been reached. In make-signoff-2 its spare stage was still routing at the
-session's landing, and in make-signoff-3 it left 296 router markers. make-signoff-3
-rebuilt the top's frozen layout and kit update with release 1.0's figures,
-and both gave SIGNOFF PASS with their records unchanged. The specification, frozen RTL, testbench,
-protocol models and hand-off views are done. Open items and caveats:
+and pass their release bars in make-signoff-1 (Release 1.0). In
+make-signoff-3 both levels of release 1.1 give SIGNOFF PASS with their
+spares in place, no start cell moved and 0 banned instances, and both have
+their hand-off views; the partition's release bars pass, and the top's were
+still running when this was written, so release 1.1 is not declared made.
+make-signoff-3 also rebuilt release 1.0's layouts with its figures, with
+every record unchanged. The specification, frozen RTL, testbench, protocol
+models and hand-off views are done. Open items and caveats:
 
-- The top of release 1.1 (spare stage, sign-off, own checks, flat timing, release bars, `make handoff-spare`) is open. Its spare stage leaves 296 router markers: the spare flops' M2 pins and obstruction sit under the kit update's M2 wires, which the incremental route keeps. The stage is to take the wires off the nets that touch the spares' shapes before routing; a first query for those nets missed the router's patches and was not committed (Release 1.1: spare cells, make-signoff-3 taken up again).
-- Top logic utilization is 34.48% against 52%, the one pending row (Top closure trials to global route).
-- No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again in its build folder with `SIGNOFF_FROM=top` (Release 1.1: spare cells).
+- The top's release bars of 1.1 (`signoff run signoff/dupion_pdu_spare.toml --release`) have no result yet; release 1.1 is made when they pass.
+- Top logic utilization is 35.08% on the 1.1 layout against 52%, the one pending row (Top closure trials to global route).
+- No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again twice in its build folder (Release 1.1: spare cells).
+- The top's spare stage runs each router round in a session of its own, because the router reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-3 that took 207 nets and left 0 markers (Release 1.1: spare cells, make-signoff-3, the top's spare routing).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
 - The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. `make formal-claim`, `formal-dispatch` and `formal-done` prove the three links from the claim to the done report, each assuming what another proves. The chain between them is argued in the specification, section Verification, and no tool runs it on the whole top.

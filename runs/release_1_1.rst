@@ -393,10 +393,11 @@ the wires of 59 nets taken off, then 840, 599, 611, 356, 323 and 296
 (3,792 s). The second round took the wires off the 199 nets that those
 markers name and ended at 296 again (1,015, 332, 329, 297 and then 296 for
 four passes), and its 296 markers were the same 296, type, nets and box,
-as the first round's. The router had not seen the wires go: its
-``Reading design`` message appears once in the session, at its first run,
-so each later run in the session routes the copy of the design that it
-read then. The third round was stopped by hand at 16:04.
+as the first round's. As far as its log shows, the router had not seen
+the wires go: its ``Reading design`` message appears once in the session,
+at its first run, and the trial below, in a new session, cleared the
+markers. The third round was stopped by hand at 16:04, after its first
+pass (1,009 markers).
 
 A trial script, run by hand and not committed, did the same on
 make-signoff-3's 296-marker database in a new session: read the database,
@@ -472,3 +473,10 @@ the same when written again from make-signoff-3's partition run.
   100 MHz shift clock.
 - ``shift`` hold at FF, +8.8 ps: the same path and figure as in ``func``,
   since the register file's write path is timed alike in both modes.
+
+After the run, at the commit after d636872, the comments of the top's
+``spare.tcl`` and ``spare_settings.tcl`` were corrected: they had said
+that two more rounds in one session ended at 296 (the third was stopped)
+and that the 296 markers lay under kept wires (not shown). No command
+changed, but the stage's content stamp did, so the next ``make`` runs the
+top's spare stage again; make-signoff-3's figures are from 2d13e5d.

@@ -58,14 +58,14 @@ file mkdir $out_dir/reports $out_dir/logs
 set report $out_dir/reports/spare
 
 # sessions
-# The router keeps its own copy of the design from its first run in a
-# session and does not read the database again, so wires taken off in the
-# database stay in its copy: in make-signoff-3 (second restart) two more
-# rounds in one session took the wires off 199 nets and ended with the same
-# 296 markers at the same places. Each round of detailed routing therefore
-# runs in an OpenROAD session of its own on the database that the one before
-# wrote. Session 0 places the spares; session N is routing round N, and the
-# last round fills, writes and judges the stage's database.
+# The router reads the design once a session (its "Reading design" message
+# comes only at its first run), and it did not see wires taken off in the
+# database later: in make-signoff-3 at fbecf73 a second round in the same
+# session took the wires off 199 nets and ended with the same 296 markers,
+# type, nets and place, as the first. Each round of detailed routing
+# therefore runs in an OpenROAD session of its own on the database that the
+# one before wrote. Session 0 places the spares; session N is routing round
+# N, and the last round fills, writes and judges the stage's database.
 set round [expr {[info exists ::env(SPARE_ROUND)] ? $::env(SPARE_ROUND) : 0}]
 if {![string is integer -strict $round] || $round < 0 || $round > $spare_route_rounds} {
   error "SPARE_ROUND is '$round', not 0 to $spare_route_rounds"
@@ -151,15 +151,14 @@ if {$round == 0} {
 # tie nets
 # The kit update's wires stay. A spare cell lands in sites that only filler
 # held, and at the top a spare flop's M2 pins and obstructions can fall under
-# kit-update M2 wires that pass over those sites. The router does not move
-# wires that it did not lay in its session, so such shorts stay from pass to
-# pass (296 markers from pass 6 to pass 64 in make-signoff-3), and the first
-# round stops after a few passes. Each later round takes the wires off every
-# signal net that the markers of the round before name, the spares' tie nets
-# included, and routes them again in a new session: on make-signoff-3's
-# database one such round took 199 nets and left no marker. Markers left
-# after the last round are reported, and the finishing script removes the
-# supply stacks that they touch, as after the kit update.
+# kit-update M2 wires that pass over those sites. Such shorts stayed from
+# pass to pass (296 markers from pass 6 to pass 64 in make-signoff-3), so
+# the first round stops after a few passes. Each later round takes the wires
+# off every signal net that the markers of the round before name, the
+# spares' tie nets included, and routes them again in a new session: in
+# make-signoff-3 at 2d13e5d the second round took 207 nets and left no
+# marker. Markers left after the last round are reported, and the finishing
+# script removes the supply stacks that they touch, as after the kit update.
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
 set options {}

@@ -40,7 +40,7 @@ set spare_threads 8
 # Rounds of detailed routing at most, each in a session of its own; each
 # after the first routes again the nets named by the markers of the one
 # before. In make-signoff-3 the first pass left 443 markers and the second
-# 308, against the 296 under kept wires that stayed to pass 64, so the first
+# 308, against the 296 that stayed from pass 6 to pass 64, so the first
 # round ends after spare_first_route_passes passes.
 set spare_route_rounds 3
 set spare_first_route_passes 2

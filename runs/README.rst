@@ -719,6 +719,16 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - top 1.1: 55,761 cells, 30 spare groups, 35.08%
      - release_1_1.rst
+   * - release 1.1
+     - both
+     - release of make-signoff-3's 1.1 builds: the partition's sign-off (SIGNOFF PASS, 29 checks) and release bars (30 checks) at f1e9bbc, the top's sign-off (30 checks) at 2d13e5d and release bars (31 checks) at f267e8e, with hand-off views of both
+     - +14.17 (partition), +65.34 (top)
+     - 0
+     - +7.18 (partition), +8.81 (top)
+     - --
+     - 0
+     - 4 x 24,451 + 55,761 = 153,565 cells
+     - release_1_1.rst
 
 Pictures
 --------

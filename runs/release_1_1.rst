@@ -480,3 +480,23 @@ that two more rounds in one session ended at 296 (the third was stopped)
 and that the 296 markers lay under kept wires (not shown). No command
 changed, but the stage's content stamp did, so the next ``make`` runs the
 top's spare stage again; make-signoff-3's figures are from 2d13e5d.
+
+Release bars and hand-off views of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-spare`` ran in the same clone at 2d13e5d beside the
+sign-off and wrote the top's 1.1 views against the partition's 1.1 views
+of f1e9bbc (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for
+``func`` and ``shift``, and the manifest). Once the top's record was
+committed (f267e8e) and the clone pulled to it, its release bars ran at
+14 cores::
+
+    signoff run signoff/dupion_pdu_spare.toml --release -j 14 --out build/signoff/release-dupion_pdu_spare
+    SIGNOFF PASS dupion_pdu_spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+in 32 minutes, the ``record`` check passing 18 of 18 items against the
+committed figures. With the partition's release bars of make-signoff-3
+(PASS, 30 checks, at f1e9bbc), both levels of release 1.1 have SIGNOFF
+PASS with their spares in place, 0 start cells moved, 0 banned instances,
+their release bars passed and their hand-off views built by make.
+Release 1.1 is made from make-signoff-3.

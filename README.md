@@ -17,30 +17,32 @@ spine and P3 raised over the fuse keep-out at the southeast corner.
 
 ## Targets
 
-Release 1.0 rests on the runs of commit 57234cd, and every figure is from
-make-signoff-1, its clean `make signoff` run ([Run table](runs/README.rst)).
-The kit update is each level's ECO build at 10% more M1-M7 capacitance. Two
-figures are the partition's and the top's, and a third is flat timing.
+Release 1.0 rests on the runs of commit 57234cd, and its figures are from
+make-signoff-1, its clean `make signoff` run; release 1.1 adds spare cells
+to the kit update, and its figures are from make-signoff-3 ([Run
+table](runs/README.rst)). The kit update is each level's ECO build at 10%
+more M1-M7 capacitance. Two figures are the partition's and the top's, and
+a third is flat timing.
 
-| Target | Limit | Frozen build | Kit update | Run |
+| Target | Limit | 1.0 frozen build | 1.0 kit update | 1.1 spare cells |
 |---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | make-signoff-1 |
-| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | make-signoff-1 |
-| Throughput | 1 packet per cycle | 1.0 | 1.0 | make-signoff-1 |
-| Header latency | at most 13 cycles | 9 | 9 | make-signoff-1 |
-| Release to reclaimable | at most 5 cycles | 4 | 4 | make-signoff-1 |
-| Utilization, partition | 52% | 53.65% | same floorplan | make-signoff-1 |
-| Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | make-signoff-1, util1 to util3 |
-| Channels between partitions | at most 12 um | 11.93 um | same floorplan | make-signoff-1 |
-| SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | make-signoff-1 |
-| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | make-signoff-1 |
-| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | make-signoff-1 |
-| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | make-signoff-1 |
-| Router markers | 0 | 0 / 0 | 0 / 0 | make-signoff-1 |
-| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | make-signoff-1 |
-| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | make-signoff-1 |
-| Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | make-signoff-1, CI |
-| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | make-signoff-1, CI |
+| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps |
+| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps |
+| Throughput | 1 packet per cycle | 1.0 | 1.0 | 1.0 |
+| Header latency | at most 13 cycles | 9 | 9 | 9 |
+| Release to reclaimable | at most 5 cycles | 4 | 4 | 4 |
+| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% |
+| Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | 35.08% (open) |
+| Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan |
+| SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | 9.46% / 10.58% |
+| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% |
+| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps |
+| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over |
+| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 |
+| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 |
+| Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | same RTL |
+| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL |
 
 ## Release 1.1: spare cells
 
@@ -48,16 +50,18 @@ Release 1.1 adds spare cells to the kit update's layouts, so that a later
 fix can be made in metal alone: groups of 14 spares (NAND2, NOR2, INV,
 AND2, AO21, OA21, AO22, XOR2, BUFx4 and two SDFH flops) with their tie
 cells, on a 36 um grid (specification, section Spare cells; integration
-notes, section Spare cells). Every figure below is from make-signoff-3, a
+notes, section Spare cells). Release 1.1 is made from make-signoff-3, a
 `make signoff` in a clean clone with its own build folder: it started at
 f1e9bbc, stopped at a session's end and was taken up again with
-`SIGNOFF_FROM=top` at 4b868b4 and with `SIGNOFF_FROM=last` at 2d13e5d, the
-commit of the top's spare stage and sign-off (Release 1.1: spare cells).
+`SIGNOFF_FROM=top` at 4b868b4 and with `SIGNOFF_FROM=last` at fbecf73 and
+2d13e5d, the commit of the top's spare stage and sign-off. The partition's release bars
+ran at f1e9bbc and the top's at f267e8e, whose `runs/signoff.csv` holds the
+top's 1.1 record (Release 1.1: spare cells).
 
 | Figure | Partition | Top |
 |---|---|---|
 | Sign-off | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
-| Release bars | PASS (30 checks) | running at landing |
+| Release bars | PASS (30 checks) | PASS (31 checks) |
 | Setup SS / hold FF | +14.2 / +7.2 ps | +65.3 / +8.8 ps (flat +65.3 / +8.8) |
 | Spare groups, cells, area | 13, 247, 27.3 um2 | 30, 570, 63.0 um2 |
 | Farthest logic cell from a group | 26.7 um (limit 32 um) | 25.7 um (limit 32 um) |
@@ -71,19 +75,18 @@ commit of the top's spare stage and sign-off (Release 1.1: spare cells).
 ## Status
 
 Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
-and pass their release bars in make-signoff-1 (Release 1.0). In
-make-signoff-3 both levels of release 1.1 give SIGNOFF PASS with their
-spares in place, no start cell moved and 0 banned instances, and both have
-their hand-off views; the partition's release bars pass, and the top's were
-still running when this was written, so release 1.1 is not declared made.
-make-signoff-3 also rebuilt release 1.0's layouts with its figures, with
-every record unchanged. The specification, frozen RTL, testbench, protocol
-models and hand-off views are done. Open items and caveats:
+and pass their release bars in make-signoff-1 (Release 1.0). Release 1.1 is
+made: in make-signoff-3 both levels give SIGNOFF PASS with their spares in
+place, no start cell moved and 0 banned instances, pass their release bars
+and have their hand-off views. make-signoff-3 also rebuilt release 1.0's
+layouts with its figures, with every record unchanged. The comments of the
+top's spare stage were corrected after the run (no command changed), so
+the next `make` runs that stage again. The specification, frozen RTL,
+testbench, protocol models and hand-off views are done. Open items and caveats:
 
-- The top's release bars of 1.1 (`signoff run signoff/dupion_pdu_spare.toml --release`) have no result yet; release 1.1 is made when they pass.
 - Top logic utilization is 35.08% on the 1.1 layout against 52%, the one pending row (Top closure trials to global route).
-- No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again twice in its build folder (Release 1.1: spare cells).
-- The top's spare stage runs each router round in a session of its own, because the router reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-3 that took 207 nets and left 0 markers (Release 1.1: spare cells, make-signoff-3, the top's spare routing).
+- No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again three times in its build folder (Release 1.1: spare cells).
+- The top's spare stage runs each router round in a session of its own, because the router, as far as its log shows, reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-3 that took 207 nets and left 0 markers (Release 1.1: spare cells, make-signoff-3, the top's spare routing).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
 - The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. `make formal-claim`, `formal-dispatch` and `formal-done` prove the three links from the claim to the done report, each assuming what another proves. The chain between them is argued in the specification, section Verification, and no tool runs it on the whole top.

@@ -396,10 +396,10 @@ four passes), and its 296 markers were the same 296, type, nets and box,
 as the first round's. As far as its log shows, the router had not seen
 the wires go: its ``Reading design`` message appears once in the session,
 at its first run, and the trial below, in a new session, cleared the
-markers. The third round was stopped by hand at 16:04, after its first
+markers. The third round was stopped at 16:04, after its first
 pass (1,009 markers).
 
-A trial script, run by hand and not committed, did the same on
+A trial script outside the flow, not committed, did the same on
 make-signoff-3's 296-marker database in a new session: read the database,
 take the filler out, start and end an incremental global route, take the
 wires off the 199 nets and route. It left 719, 36, 33, 3, 3 and then 0

@@ -158,6 +158,12 @@ module pdu_group_dispatch
         third_read_after_phase: assert (u_group.g_writers[b].u_writer.phase == 2'd0
                                         || !(u_group.g_writers[b].u_writer.read_valid
                                              && u_group.g_writers[b].u_writer.read_beat == 2'd2));
+        staged_queued: assert (!u_group.g_writers[b].u_writer.staged
+                               || u_group.g_writers[b].u_writer.queue_ready[u_group.g_writers[b].u_writer.staged_cluster]
+                               || (u_group.g_writers[b].u_writer.phase == 2'd1
+                                   && u_group.g_writers[b].u_writer.from_stage
+                                   && u_group.g_writers[b].u_writer.cluster
+                                      == u_group.g_writers[b].u_writer.staged_cluster));
       end
     end
   end

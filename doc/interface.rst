@@ -36,14 +36,19 @@ low, one edge before the logic behind it resets, and stays low until that
 logic is out of reset:
 
 * ``rx_tready`` is low from the second ``clk`` edge that samples ``rst_n``
-  low until the sequence-table sweep that follows the reset has finished
-  (about 135 cycles after ``rst_n`` rises).
+  low until the sequence-table sweep that follows the reset has finished. The
+  first segment can be accepted at the 133rd ``clk`` edge after the first edge
+  that samples ``rst_n`` high.
 * ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from
-  the second ``axi_clk`` edge that samples ``axi_rst_n`` low until a few
-  ``axi_clk`` edges after it rises.
+  the second ``axi_clk`` edge that samples ``axi_rst_n`` low. The first AXI
+  transfer can be accepted at the third ``axi_clk`` edge after the first one
+  that samples ``axi_rst_n`` high.
 
-A segment or AXI transfer accepted at the edges before the ready falls is
-discarded with the rest of the domain's state.
+A write whose address and data are held and which is due at the first or
+second ``axi_clk`` edge that samples ``axi_rst_n`` low still takes place,
+including one whose address and data were accepted at the first. Its command
+(``SEQ_CLEAR``, ``COUNTER_CLEAR``, ``RECLAIM``) then acts on the core domain.
+From the third edge on, no write takes place.
 
 ``rst_n`` alone discards everything that the core domain holds: segments in
 the ingress skid, the body segment waiting on the body port, every header
@@ -52,7 +57,13 @@ counters and the order-tag count. It sets every cluster's free-thread map to
 all free, every occupancy to zero and every bank's slot credits to 64, and
 clears the sequence table. No transfer of a segment or header accepted before
 ``rst_n`` fell appears on ``body_*`` or ``cw_*`` after ``rst_n`` has risen
-again. The register file is kept.
+again. The register file is kept. A command whose write takes place while
+``rst_n`` is low, or at most one ``clk`` edge after the first edge that
+samples it high, has no effect beyond that of the reset, and ``rst_n`` ends a
+clear or reclaim in progress. Counter and ``STATUS`` reads taken at the fourth
+``clk`` edge after the first edge that samples ``rst_n`` low, or later, return
+0 until new events are counted or a new clear or reclaim starts; earlier reads
+may still return the old values.
 
 Because ``rst_n`` frees every thread, the NPU asserts it only together with the
 reset of the clusters' thread state. Because the unit restarts at a packet
@@ -60,12 +71,14 @@ boundary, the NPU also resets the ingress source and the packet buffer's body
 receiver with it; a source that resumes in the middle of a packet after
 ``rst_n`` would have its next segment taken as a first segment.
 
-``axi_rst_n`` alone returns every register to its reset value and discards AXI
-transactions that were accepted but not answered. Traffic continues, and the
-new register values (dispatch enable, cluster enable mask, hash seed) take
-effect from the second ``clk`` edge after the synchronized reset acts. The
-counters, the sequence table and any reclaim already started are in the core
-domain and are kept. The AXI master is reset together with ``axi_rst_n``.
+``axi_rst_n`` alone returns ``CONTROL``, ``CLUSTER_ENABLE`` and ``HASH_SEED``
+to their reset values and discards AXI transactions that were accepted but not
+answered, apart from the writes that still take place. Traffic continues, and
+the reset values take effect from the second ``clk`` edge after the
+synchronized reset acts. ``STATUS``, ``RECLAIM`` and the counters show core
+state, which ``axi_rst_n`` does not change (a reclaim in progress reads 1 until
+it ends), and the sequence table is kept. The AXI master is reset together
+with ``axi_rst_n``.
 
 Ports
 -----
@@ -165,12 +178,12 @@ cluster with at least three free threads, at most ``QUEUE_DEPTH - 3`` headers
 queued and three credits in its bank is preferred over one without that
 margin. Among the preferred clusters (or, when there is none, among the
 eligible ones) the unit picks the least occupied, with a rotating tie-break,
-so that under even load every cluster takes a share of the headers. It claims
-the lowest-numbered free thread of that cluster. Which cluster and which free
-thread are chosen is otherwise free: the testbench must not predict them, only
-check that the thread was free, the cluster enabled, and that a packet never
-went to a cluster three or more headers fuller than a preferred one over the
-two cycles of lag.
+so that under even load every cluster takes a share of the headers. Any free
+thread of that cluster may be claimed. Which cluster is chosen is otherwise
+free: the testbench must not predict the cluster or the thread, only check
+that the thread was free, the cluster enabled, and that a packet never went to
+a cluster three or more headers fuller than a preferred one over the two
+cycles of lag.
 
 No packet is admitted while ``CONTROL.DISPATCH_ENABLE`` is 0, while a
 sequence-table clear is pending or running, or while no cluster is eligible.
@@ -199,15 +212,26 @@ Beat  ``cw_data``
 
 The header bytes are the first segment's ``rx_tdata`` as received, whatever
 ``rx_tkeep`` and the packet length say. The beats of one header are sent in
-the order 0, 1, 2, and a cluster's headers arrive in the order of admission. A
-writer may leave idle cycles between the beats of a header, when a header
-write to its memory bank wins over its read, or when the other writer of the
-partition has the metadata read port. ``cw_data`` and ``cw_addr`` hold
-their last values while ``cw_valid`` is low.
+the order 0, 1, 2, and a cluster's headers arrive in the order of admission.
+Beat 0 of a header follows beat 2 of the header before it on the same port.
+Idle cycles between the beats of a header come when a header write into its
+writer bank wins over the read of beat 1 (only for a header that was queued
+behind another), or when the other writer of the partition has the metadata
+read port. ``cw_data`` and ``cw_addr`` hold their last values while
+``cw_valid`` is low.
 
-With the unit idle, beat 0 is sent 9 cycles after the segment was accepted:
-the edge that accepts the first segment is E0, and beat 0 is on the port after
-edge E9. The limit is 13.
+With the edge that accepts the first segment E0, a header admitted at E1 has
+beat 0 on the port after edge E9 when, at its admission, no other header of
+its writer bank is still waiting for beat 0. The limit of 13 holds for every
+such header, whatever is admitted after it. A header that finds another header
+of its bank waiting can wait longer, because a header write into the bank
+takes the bank's single-port header store for that cycle and wins over the
+writer's read. Its beat 0 waits for the headers that the writer sends before
+it (three cycles each, four when the other writer of the partition holds the
+shared metadata read port) and for every cycle in which a header is written
+into its bank meanwhile. Both are bounded: the writer takes the bank's four
+queues in turn, and every header written into a bank holds one of the bank's
+64 slots until its beat 2.
 
 Metadata
 --------
@@ -251,7 +275,8 @@ more than one byte are big-endian on the wire.
 6. The truncated flag is set when the bytes that the parse needs lie beyond
    the packet length or beyond the 64 header bytes: IPv4 needs ``l3 + 20``
    bytes, IPv6 ``l3 + 40``, and TCP or UDP also ``l4 + 4``. Fields are still
-   taken from the header bytes as they are.
+   taken from the header bytes as they are. A non-IP packet never sets the
+   truncated flag.
 
 Flow hash
 ---------
@@ -260,10 +285,11 @@ The flow key is 37 bytes: the source address as 16 bytes, the destination
 address as 16 bytes, the protocol, the source port and the destination port,
 each big-endian. An IPv4 address fills the last four bytes of its 16-byte
 field, the first twelve being zero. The hash is CRC-32C (Castagnoli,
-polynomial 0x1EDC6F41, bit-reflected as in iSCSI) over the key bytes in
-order, starting from the value of ``HASH_SEED`` and inverted at the end. With
-the reset seed 0xFFFFFFFF this is the standard CRC-32C: the nine bytes
-``"123456789"`` give 0xE3069283. The bucket is bits 9:0 of the result.
+polynomial 0x1EDC6F41, bit-reflected as in iSCSI) over the key bytes in order,
+inverted at the end. ``HASH_SEED`` is loaded as is into the bit-reflected CRC
+register. With the reset seed 0xFFFFFFFF this is the standard CRC-32C: the
+nine bytes ``"123456789"`` give 0xE3069283. The bucket is bits 9:0 of the
+result.
 
 Flow sequence numbers
 ---------------------
@@ -278,11 +304,12 @@ that share a memory row, may be admitted back to back.
 Writing 1 to ``CONTROL.SEQ_CLEAR`` starts a clear. From the ``clk`` edge at
 which the command arrives, no packet is admitted. Once the packets already
 admitted have passed the tagger, all 1,024 counts are set to zero in 128
-cycles, and admission resumes. ``STATUS.SEQ_CLEAR_BUSY`` is 1 from the command
-until the sweep ends. The sweep after ``rst_n`` is not shown there, and a
-clear requested during it is ignored. Packets admitted before the command keep the old
-numbering, and every packet admitted after it numbers from zero. A clear
-requested while one is busy is ignored. No packet is lost to a clear.
+cycles, and admission resumes. ``STATUS.SEQ_CLEAR_BUSY`` reads 1 on every read
+taken at an ``axi_clk`` edge after the edge of the write that starts the
+clear, until the sweep ends. The sweep after ``rst_n`` is not shown there, and
+a clear requested during it is ignored. Packets admitted before the command
+keep the old numbering, and every packet admitted after it numbers from zero.
+A clear requested while one is busy is ignored. No packet is lost to a clear.
 
 Releases
 --------
@@ -301,10 +328,11 @@ free thread, a thread claimed for a header still on its way, or a second
 release of one thread) is dropped and counted in ``RELEASE_ERRORS``; it never
 frees a thread.
 
-A released thread can be claimed again 4 cycles after the edge that samples
-its ``cr_valid``. The limit is 5. At the ports this shows when every thread is
-busy and a packet waits: beat 0 of that packet is sent ``4 + 8 = 12`` edges
-after the release was sampled, since admission to beat 0 takes 8 edges.
+A released thread can be claimed again 3 to 4 cycles after the edge that
+samples its ``cr_valid``. The limit is 5. At the ports this shows when every
+thread is busy and a packet waits: beat 0 of that packet is sent ``4 + 8 =
+12`` edges after the release was sampled, since admission to beat 0 takes 8
+edges.
 
 Thread reclaim
 --------------
@@ -312,18 +340,20 @@ Thread reclaim
 A cluster that stops answering is recovered by software: it clears the
 cluster's bit in ``CLUSTER_ENABLE``, writes 1 to the cluster's bit in
 ``RECLAIM``, waits for that bit to read 0, resets the cluster and sets the
-enable bit again. The cluster is reset only after the reclaim, because
-headers already dispatched to it are still written during the reclaim. The unit then waits until every header already
-dispatched to the cluster has been sent, forgets the cluster's delivered
-threads, waits until releases already on their way have passed, and sets the
-cluster's free-thread map to all free. The cluster's ``RECLAIM`` bit reads 1
-until then, and ``STATUS.RECLAIM_BUSY`` is 1 while any cluster's is. No
-thread of the cluster is claimed while its ``RECLAIM`` bit reads 1, even if
-the enable bit is set again early. A reclaim request for a cluster whose
-enable bit is set is ignored. A release from the cluster after the reclaim is
-an error and frees nothing, as long as no thread of the cluster has been
-claimed and delivered again; the cluster is therefore reset before it is
-enabled.
+enable bit again. The cluster is reset only after the reclaim, because headers
+already dispatched to it are still written during the reclaim. The unit then
+waits until every header already dispatched to the cluster has been sent,
+forgets the cluster's delivered threads, waits until releases already on their
+way have passed, and sets the cluster's free-thread map to all free. After a
+request for a disabled cluster, the cluster's ``RECLAIM`` bit reads 1 on every
+read taken at an ``axi_clk`` edge after the edge of the write, until the
+reclaim ends, and ``STATUS.RECLAIM_BUSY`` reads 1 while any cluster's bit
+does. No thread of the cluster is claimed while its ``RECLAIM`` bit reads 1,
+even if the enable bit is set again early. A reclaim request for a cluster
+whose enable bit is set is ignored. A request for a cluster that is already
+reclaiming is ignored. A release from the cluster after the reclaim is an
+error and frees nothing, as long as no thread of the cluster has been claimed
+and delivered again; the cluster is therefore reset before it is enabled.
 
 Registers
 ---------
@@ -355,19 +385,21 @@ Offset   Name               Type  Reset         Description
 0x03C    RELEASE_ERRORS     RO    0             releases dropped
 =======  =================  ====  ============  ======================================
 
-The counters are 32 bits and wrap. They live in the core domain and add the
-number of events in each core cycle (up to 32 releases and 8 completed headers
-can occur in one cycle). A read taken at ``axi_clk`` edge E returns
-the headers whose beat 2 was on the ``cw_`` port in a cycle that ended at E-4
-or earlier, and the releases, accepted or dropped, whose ``cr_valid`` was
-sampled at edge E-5 or earlier. Releases take one edge more because they pass
-the partition's input register first. A write of 1 to
+Bits not listed read 0 and ignore writes. The counters are 32 bits and wrap.
+They live in the core domain and add the number of events in each core cycle
+(up to 32 releases and 8 completed headers can occur in one cycle). A read
+taken at ``axi_clk`` edge E returns the packets admitted at ``clk`` edge E-4
+or earlier, the headers whose beat 2 was on the ``cw_`` port in a cycle that
+ended at E-4 or earlier, and the releases, accepted or dropped, whose
+``cr_valid`` was sampled at edge E-5 or earlier. Releases take one edge more
+because they pass the partition's input register first. A write of 1 to
 ``CONTROL.COUNTER_CLEAR`` clears every counter at exactly one point. With the
-write taking place at ``axi_clk`` edge W, the headers of the ``clk`` cycles
-that end at W+1 and earlier and the releases sampled at W and earlier are
-dropped, and every later event is counted. A read taken at edge W returns the old count, and a
-read taken at any later edge returns the events counted since the clear. The
-clear has no effect on the order tag or the sequence table.
+write taking place at ``axi_clk`` edge W, the packets admitted at W+1 and
+earlier, the headers of the ``clk`` cycles that end at W+1 and earlier and the
+releases sampled at W and earlier are dropped, and every later event is
+counted. A read taken at edge W returns the old count, and a read taken at any
+later edge returns the events counted since the clear. The clear has no effect
+on the order tag or the sequence table.
 
 Configuration registers are read by the core logic every cycle. A new value
 takes effect within two ``clk`` cycles after the write, and the order between
@@ -377,13 +409,14 @@ AXI4-Lite transactions
 ----------------------
 
 Write address and write data are accepted independently, each into a holding
-register of two entries, and the write takes place when both have arrived and
-the previous write response has been taken. ``s_axil_bvalid`` then rises and
-holds until ``s_axil_bready``. A read address is accepted while at most one
-read response is waiting: the register is read at the edge that accepts the
-address, into the read-data register or into a second register behind it.
-Reads therefore run one per ``axi_clk`` cycle with ``s_axil_rready`` high, and
-writes likewise with ``s_axil_bready`` high. If a read and a write of the same
-register take effect at the same ``axi_clk`` edge, the read returns the value
-from before the write. No write takes place once ``axi_rst_n`` has been
-sampled low.
+register of two entries. The write takes place at the first ``axi_clk`` edge
+after both parts have been accepted at which no write response is waiting, or
+the waiting one is taken at that edge, unless ``axi_rst_n`` stops it (section
+Clocks and resets). ``s_axil_bvalid`` then rises and holds until
+``s_axil_bready``. A read address is accepted while at most one read response
+is waiting: the register is read at the edge that accepts the address, into
+the read-data register or into a second register behind it. Reads therefore
+run one per ``axi_clk`` cycle with ``s_axil_rready`` high, and writes likewise
+with ``s_axil_bready`` high. If a read and a write of the same register take
+effect at the same ``axi_clk`` edge, the read returns the value from before
+the write.

@@ -228,9 +228,8 @@ the specification or the integration notes.
    reclaim, wait until its ``RECLAIM`` bit reads 0, reset the cluster, enable
    it. This order needs no knowledge of headers in flight, because the
    reclaim waits for occupancy zero and old releases after it are dropped.
-   Resetting the cluster before the request, as the interface specification
-   (section Thread reclaim) now reads, is safe only when no header is on its
-   way to the cluster at the reset, which software cannot see. A reclaimed
+   Resetting the cluster before the request is safe only when no header is on
+   its way to the cluster at the reset, which software cannot see. A reclaimed
    cluster must not be enabled before it has been reset, and it must not
    release a thread from before its reset after the reclaim has completed.
 #. The claim reads the registered free map. A thread released in a cycle can

@@ -77,15 +77,22 @@ E4    tagger      row read or forwarded, count incremented, row written back;
                   sequence number registered
 E5    spine       metadata packed into the header bus register at the hub
 E6    partition   ``hb_`` input register
-E7    partition   header store and metadata write, dispatch queue push
-E8    partition   writer reads beat 0 (queue empty and writer idle)
+E7    partition   header store, staging register and metadata write, dispatch
+                  queue push
+E8    partition   writer starts the header, beat 0 selected from the staging
+                  register
 E9    partition   beat 0 launched from the ``cw_`` output register
 ====  ==========  ===============================================================
 
-So a header reaches an idle cluster 9 cycles after its first segment, against
-the limit of 13. The four spare cycles are kept for a per-partition copy
-stage of the header bus, should placed timing need one, and for writer
-queueing.
+So a header reaches its cluster 9 cycles after its first segment, against the
+limit of 13, whenever no other header of its writer bank is waiting for beat 0
+when it is admitted at E1. Every earlier header of the bank has then launched
+beat 0 by E1, so its header-store reads are over by E1 and its metadata read
+by E3, and no other header is written into the bank between E1 and E7. At E7
+the bank's queues are empty and its staging register is free, so the header is
+captured there and sent from it whatever is written into the bank after it.
+The four spare cycles are kept for a per-partition copy stage of the header
+bus, should placed timing need one.
 
 A release takes this path: the partition's ``cr_`` input register (R1), the
 arbiter's release register (R2), selection stage 1 (R3), selection stage 2
@@ -105,11 +112,13 @@ and the claim stage's re-check fails only when the unit is nearly full.
 
 Each writer bank sends three beats per header, one per cycle, so a partition
 drains two headers every three cycles and the four partitions 2.67 headers a
-cycle against the one that arrives. A header write to a bank costs its writer
-one cycle, which leaves 2.33 headers a cycle in the worst case. The slot
-credits (64 per bank, the bank's header capacity) and the per-cluster
-occupancy limit (``QUEUE_DEPTH``) bound what is in flight, so the header store
-and the dispatch queues can never overflow, whatever the depth.
+cycle against the one that arrives. A header write takes its bank's SRAMs for
+that cycle, so while a bank receives headers back to back its writer can send
+only the header held in its staging register, and the headers queued behind it
+go once the writes pause. The slot credits (64 per bank, the bank's header
+capacity) and the per-cluster occupancy limit (``QUEUE_DEPTH``) bound what is
+in flight, so the header store and the dispatch queues can never overflow,
+whatever the depth.
 
 Units
 -----
@@ -196,16 +205,25 @@ header store        bank b: two fakeram7_64x256 (bytes 0-31 and 32-63) at one sl
 metadata store      two fakeregfile_128x64 (bits 63:0 and 127:64), row ``{bank, slot}``,
                     read port shared by the two writers
 dispatch queues     one per cluster, ``QUEUE_DEPTH`` entries of ``{slot, thread}``
-writer banks        writer b serves clusters 4b to 4b+3, three beats per header
+writer banks        writer b serves clusters 4b to 4b+3, three beats per header, and
+                    holds a 512-bit staging register
 output registers    per cluster: valid, address and a clock-gated 256-bit data register
 release forward     ``cr_`` register checked against 128 delivered bits, driving ``rel_``
 ==================  =====================================================================
 
 The header store is single-port. A header write takes both SRAMs of its bank
-for one cycle and wins over that bank's writer, which waits a cycle. A thread
-counts as delivered from the second edge after its beat 2 is launched, so a release
-that the cluster sent before it could have seen beat 2 is refused. Refused
-releases are reported on ``rel_error`` and counted at the top.
+for one cycle and wins over that bank's writer, so a burst of headers into one
+bank keeps the writer from the store for as long as it lasts. Each writer bank
+therefore has a 512-bit staging register on a gated clock. A header written
+while the bank's four queues are empty and the register is free is captured
+there as well as in the header store. The writer takes it next, ahead of the
+round robin, and selects beats 0 and 1 from the register, so neither read
+waits for a header write. The register is free again in the cycle after the
+one that reads beat 1. Any other header reads the store in cycles without a
+header write into its bank, and beat 2 comes from the metadata store. A thread
+counts as delivered from the second edge after its beat 2 is launched, so a
+release that the cluster sent before it could have seen beat 2 is refused.
+Refused releases are reported on ``rel_error`` and counted at the top.
 
 Clocks and resets
 -----------------

@@ -3,8 +3,9 @@ Design review
 
 The architecture was reviewed before design work by engineers who had no part
 in it, working concrete cases through it. A second reading of the plan added
-the cases S1 to S3. Each row gives the failing case, its severity, what was
-changed, and the test or run that covers it.
+the cases S1 to S3, and the writer bank's staging register was reviewed the
+same way when it was added (W1 and W2). Each row gives the failing case, its
+severity, what was changed, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +116,19 @@ changed, and the test or run that covers it.
      - The NPU resets the ingress source and the body receiver with
        ``rst_n`` (interface specification and integration notes).
      - bench run ``test=reset_core`` (the bench resets its source with ``rst_n``)
+   * - W1
+     - The staging registers add about 1,000 scan flops and 1,000 mux bits to
+       each partition, about 505 um2. In the outline of release 1.1 (174.5 x
+       109.1 um core) that is about 56.5% utilization, over the 54% that the
+       floorplan check allows.
+     - high
+     - The partition's outline is derived from the synthesized netlist at
+       52%, so it grows with the registers, and the top's floorplan takes its
+       size from the partition's LEF.
+     - partition and top floorplan checks on the rebuilt layouts
+   * - W2
+     - The scan chain length, the partition's cell table and its utilization
+       figures in the specification come from layouts without the registers.
+     - low
+     - The figures are taken again from the rebuilt partition.
+     - the partition's sign-off and scan shift check on the rebuilt layout

@@ -216,14 +216,15 @@ for one cycle and wins over that bank's writer, so a burst of headers into one
 bank keeps the writer from the store for as long as it lasts. Each writer bank
 therefore has a 512-bit staging register on a gated clock. A header written
 while the bank's four queues are empty and the register is free is captured
-there as well as in the header store. The writer takes it next, ahead of the
-round robin, and selects beats 0 and 1 from the register, so neither read
-waits for a header write. The register is free again in the cycle after the
-one that reads beat 1. Any other header reads the store in cycles without a
-header write into its bank, and beat 2 comes from the metadata store. A thread
-counts as delivered from the second edge after its beat 2 is launched, so a
-release that the cluster sent before it could have seen beat 2 is refused.
-Refused releases are reported on ``rel_error`` and counted at the top.
+there as well as in the header store, and queued as usual. The writer takes it
+next, ahead of the round robin, and selects beats 0 and 1 from the register,
+so neither read waits for a header write. The register is free again in the
+cycle after the one that reads beat 1. Any other header reads the store in
+cycles without a header write into its bank, and beat 2 comes from the
+metadata store. A thread counts as delivered from the second edge after its
+beat 2 is launched, so a release that the cluster sent before it could have
+seen beat 2 is refused. Refused releases are reported on ``rel_error`` and
+counted at the top.
 
 Clocks and resets
 -----------------

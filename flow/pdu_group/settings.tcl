@@ -3,7 +3,10 @@
 # outline
 set target_utilization 0.52
 set aspect_ratio 1.6
-set placement_growth 0.10
+# The routed partition's cells come out about 24% above the synthesized
+# area with the scan swap (port, repair and hold buffers, the clock tree),
+# so an allowance of 20% puts the routed layout near 53%.
+set placement_growth 0.20
 set core_margin 1.08
 
 # pins

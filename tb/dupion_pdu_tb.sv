@@ -16,6 +16,7 @@ module dupion_pdu_tb;
   localparam int RING = 1024;
   localparam logic [31:0] ALTERNATE_SEED = 32'h2C3A94E1;
   localparam logic [31:0] ID_VALUE = 32'h5044_0001;
+  localparam int HEADER_LATENCY_LIMIT = 13;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -250,6 +251,7 @@ module dupion_pdu_tb;
   int pkt_state [MAX_PACKETS];
   int pkt_accept_edge [MAX_PACKETS];
   int pkt_beat0_edge [MAX_PACKETS];
+  int pkt_beat1_edge [MAX_PACKETS];
   int pkt_body_last_edge [MAX_PACKETS];
   int pkt_seed_mode [MAX_PACKETS];
   bit pkt_seed_used [MAX_PACKETS];
@@ -259,6 +261,7 @@ module dupion_pdu_tb;
   int pkt_beat2_edge [MAX_PACKETS];
   int pkt_release_edge [MAX_PACKETS];
   int pkt_left_by [MAX_PACKETS];
+  int pkt_epoch [MAX_PACKETS];
 
   // Segments in acceptance order: a first segment has left the two-entry skid once the second
   // segment after it is accepted
@@ -308,6 +311,7 @@ module dupion_pdu_tb;
   logic [255:0] write_data0 [CLUSTERS];
   logic [255:0] write_data1 [CLUSTERS];
   int write_beat0_edge [CLUSTERS];
+  int write_beat1_edge [CLUSTERS];
   int cluster_last_tag [CLUSTERS];
   logic [5:0] cluster_last_addr [CLUSTERS];
   logic [255:0] cluster_last_data [CLUSTERS];
@@ -396,6 +400,7 @@ module dupion_pdu_tb;
       pkt_state[i] = 0;
       pkt_accept_edge[i] = 0;
       pkt_beat0_edge[i] = 0;
+      pkt_beat1_edge[i] = 0;
       pkt_body_last_edge[i] = -1;
       pkt_seed_mode[i] = 0;
       pkt_seed_used[i] = 1'b0;
@@ -405,6 +410,7 @@ module dupion_pdu_tb;
       pkt_beat2_edge[i] = 0;
       pkt_release_edge[i] = -1;
       pkt_left_by[i] = -1;
+      pkt_epoch[i] = 0;
     end
     segments_accepted = 0;
     for (int i = 0; i < RING; i++)
@@ -450,6 +456,7 @@ module dupion_pdu_tb;
       write_data0[c] = '0;
       write_data1[c] = '0;
       write_beat0_edge[c] = 0;
+      write_beat1_edge[c] = 0;
       cluster_last_tag[c] = -1;
       cluster_last_addr[c] = '0;
       cluster_last_data[c] = '0;
@@ -588,6 +595,7 @@ module dupion_pdu_tb;
       pkt_cluster[g] = -1;
       pkt_release_edge[g] = -1;
       pkt_left_by[g] = -1;
+      pkt_epoch[g] = core_resets;
       event_total[E_ACCEPTED]++;
     end else begin
       body_queue_packet.push_back(src_packet);
@@ -757,6 +765,7 @@ module dupion_pdu_tb;
     delivered_total++;
     pkt_cluster[g] = c;
     pkt_beat0_edge[g] = write_beat0_edge[c];
+    pkt_beat1_edge[g] = write_beat1_edge[c];
     pkt_beat2_edge[g] = cycle;
     thread_packet[c][thread] = g;
 
@@ -807,8 +816,9 @@ module dupion_pdu_tb;
       header_latency_samples++;
       if (launch - pkt_accept_edge[g] > header_latency_max)
         header_latency_max = launch - pkt_accept_edge[g];
-      check(launch - pkt_accept_edge[g] <= 13,
-            $sformatf("header latency %0d edges, the limit is 13", launch - pkt_accept_edge[g]));
+      check(launch - pkt_accept_edge[g] <= HEADER_LATENCY_LIMIT,
+            $sformatf("header latency %0d edges, the limit is %0d", launch - pkt_accept_edge[g],
+                      HEADER_LATENCY_LIMIT));
     end
   endfunction
 
@@ -910,6 +920,7 @@ module dupion_pdu_tb;
         write_data1[c] = data;
         write_beat[c] = 2;
         bank_beat1_edge[c / 4] = cycle;
+        write_beat1_edge[c] = cycle;
       end else begin
         write_beat[c] = 0;
         metadata_turn(c);

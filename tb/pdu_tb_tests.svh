@@ -318,7 +318,72 @@
                                               seed_changes));
   endfunction
 
+  // A header admitted at E1, the edge after its segment, has beat 0 on the port within the limit of 13
+  // edges when no other header of its writer bank is still waiting for beat 0 at its admission, whatever
+  // is admitted after it; a header admitted later takes the same 8 edges from admission to beat 0. So
+  // for such a header beat 0 comes at most 12 edges after admission. Such a header is not queued behind
+  // another, so no header write holds back its beat 1, which comes on the edge after beat 0.
+  //
+  // Admission is not seen at the ports. It comes no earlier than the edge after acceptance, so a header
+  // is surely of that kind when every earlier header of its bank launched beat 0 at that edge or
+  // before. It comes no later than the acceptance of the second segment behind the header (the skid
+  // holds two) and no later than the admission of the packet after it; without such a bound the
+  // latency is not judged. Behind a header that never came out (discarded by rst_n) the bank is not
+  // known, so the headers after it up to the next reset are not judged either.
+  localparam int ADMISSION_TO_BEAT0_LIMIT = HEADER_LATENCY_LIMIT - 1;
+  localparam int NO_BOUND = 32'h7FFF_FFFF;
+
+  function automatic void check_covered_headers(output int covered, output int judged, output int longest);
+    int bank_launch [BANKS];
+    int admit_late [MAX_PACKETS];
+    bit unknown;
+    int bank;
+    int launch;
+    int latency;
+    covered = 0;
+    judged = 0;
+    longest = 0;
+    for (int g = accepted_total - 1; g >= 0; g--) begin
+      admit_late[g] = pkt_left_by[g] >= 0 ? pkt_left_by[g] : NO_BOUND;
+      if (g < accepted_total - 1 && pkt_epoch[g + 1] == pkt_epoch[g] && admit_late[g + 1] < admit_late[g])
+        admit_late[g] = admit_late[g + 1];
+    end
+    unknown = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      bank_launch[b] = -1000000;
+    for (int g = 0; g < accepted_total; g++) begin
+      if (g > 0 && pkt_epoch[g] != pkt_epoch[g - 1])
+        unknown = 1'b0;
+      if (pkt_state[g] != P_DELIVERED) begin
+        unknown = 1'b1;
+        continue;
+      end
+      bank = pkt_cluster[g] / 4;
+      launch = pkt_beat0_edge[g] - 1;
+      if (!unknown && bank_launch[bank] <= pkt_accept_edge[g] + 1) begin
+        covered++;
+        check(pkt_beat1_edge[g] == pkt_beat0_edge[g] + 1,
+              $sformatf("packet %0d (order tag %0d) to cluster %0d: beat 1 %0d edges after beat 0, with no header of bank %0d waiting at its admission",
+                        g, g - epoch_of(g), pkt_cluster[g], pkt_beat1_edge[g] - pkt_beat0_edge[g], bank));
+        if (admit_late[g] != NO_BOUND) begin
+          judged++;
+          latency = launch - admit_late[g];
+          if (latency > longest)
+            longest = latency;
+          check(latency <= ADMISSION_TO_BEAT0_LIMIT,
+                $sformatf("packet %0d (order tag %0d) to cluster %0d: beat 0 at least %0d edges after its admission, with no header of bank %0d waiting then; the limit is %0d",
+                          g, g - epoch_of(g), pkt_cluster[g], latency, bank, ADMISSION_TO_BEAT0_LIMIT));
+        end
+      end
+      if (launch > bank_launch[bank])
+        bank_launch[bank] = launch;
+    end
+  endfunction
+
   task automatic finish_run(bit counters);
+    int covered;
+    int judged;
+    int longest;
     drain(1'b1, 6000);
     for (int g = 0; g < accepted_total; g++)
       if (pkt_state[g] == P_ACCEPTED) begin
@@ -328,6 +393,9 @@
     check(body_queue_packet.size() == 0, $sformatf("%0d body segments never came out", body_queue_packet.size()));
     check_sequences();
     check_seed_switches();
+    check_covered_headers(covered, judged, longest);
+    $display("run %s: %0d headers with no header of their writer bank waiting at admission; of %0d with a bound on admission, beat 0 at most %0d edges after it",
+             test_name, covered, judged, longest);
     if (counters)
       check_counters("end of run");
     $display("run %s: %0d packets accepted, %0d delivered, %0d discarded by rst_n, %0d body segments, %0d cycles, %0d bad releases sent, %0d metadata port ties",
@@ -548,6 +616,8 @@
     int sent;
     int loaded;
     logic [15:0] pattern;
+    // The lone-cluster sweep at the end makes this the longest run
+    watchdog_cycles = 50000;
 
     // Each cluster alone, idle: it stays eligible through 16 claims, and so does the state that
     // selection sees two cycles late, so no claim fails and the 16 are accepted on consecutive edges
@@ -604,7 +674,86 @@
     withhold = 1'b0;
     drain(1'b1);
     check_preference(first, accepted_total - 1, '1);
+    check_lone_preference();
     finish_run(1'b1);
+  endtask
+
+  // Preference of a lone cluster with three free threads. Every thread is held but all sixteen of a
+  // loaded cluster in another partition and three of the cluster under test, which lie in one nibble
+  // of its thread map. A burst takes all nineteen. The cluster under test has three free threads and an
+  // empty queue, so it is preferred, and the loaded cluster must not take headers while it is three or
+  // more headers fuller (check_preference). Every cluster in turn, with two sets of three threads in
+  // each nibble: both low threads of the nibble and one high thread, and both high threads and one low
+  // thread. Even clusters take the lower thread as the single one, odd clusters the higher.
+  localparam int LONE_PATTERNS = 8;
+  localparam int LONE_BURST = THREADS + 3;
+
+  function automatic logic [15:0] lone_threads(int c, int pattern);
+    logic [3:0] bits;
+    if (pattern % 2 == 0)
+      bits = (c % 2 == 0) ? 4'h7 : 4'hB;
+    else
+      bits = (c % 2 == 0) ? 4'hD : 4'hE;
+    return 16'(bits) << (4 * (pattern / 2));
+  endfunction
+
+  task automatic check_lone_preference();
+    int z;
+    int loaded;
+    int first;
+    int target;
+    int waited;
+    bit ready;
+    logic [15:0] pattern;
+    withhold = 1'b1;
+    fill_threads();
+    first = accepted_total;
+    for (int scenario = 0; scenario < CLUSTERS * LONE_PATTERNS; scenario++) begin
+      z = scenario / LONE_PATTERNS;
+      pattern = lone_threads(z, scenario % LONE_PATTERNS);
+      loaded = 8 * ((z / 8 + 1 + scenario % 3) % 4) + scenario % 8;
+
+      // The threads to release must have been delivered
+      ready = 1'b0;
+      waited = 0;
+      while (!ready && waited < 400) begin
+        ready = 1'b1;
+        for (int t = 0; t < THREADS; t++)
+          if (thread_state[loaded][t] != DELIVERED || (pattern[t] && thread_state[z][t] != DELIVERED))
+            ready = 1'b0;
+        if (!ready) begin
+          clk_wait(1);
+          waited++;
+        end
+      end
+      if (!ready) begin
+        error($sformatf("cluster %0d, threads %04h: the threads to release were not delivered", z, pattern));
+        break;
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        inject_release(loaded, t);
+        if (pattern[t])
+          inject_release(z, t);
+      end
+      while (inject_queue.size() > 0)
+        clk_wait(1);
+      clk_wait(RELEASE_TO_CLAIM + 2);
+
+      // The burst takes every free thread; the next releases wait until it has been admitted
+      target = accepted_total + LONE_BURST;
+      traffic(ROM_MIN, 512, LONE_BURST, 100);
+      waited = 0;
+      while (accepted_total < target && waited < 200) begin
+        clk_wait(1);
+        waited++;
+      end
+      check(accepted_total == target, $sformatf("cluster %0d, threads %04h: %0d of %0d packets accepted", z,
+                                                pattern, accepted_total - target + LONE_BURST, LONE_BURST));
+      clk_wait(8);
+    end
+    withhold = 1'b0;
+    drain(1'b1, 6000);
+    check_preference(first, accepted_total - 1, '1);
   endtask
 
   // Runs
@@ -634,11 +783,65 @@
     finish_run(1'b1);
   endtask
 
+  // Burst into an idle unit: one-segment packets of 64 bytes accepted on consecutive edges, with only
+  // the clusters of the mask enabled. The first packet of the burst finds no header of its writer bank
+  // waiting, so beat 0 must come within 13 edges of its segment, whatever follows it into the bank.
+  localparam int BURST_IDLE = 40;
+
+  task automatic latency_burst(logic [31:0] mask, int size);
+    int first;
+    int sent;
+    int latency;
+    drain(1'b1);
+    clk_wait(BURST_IDLE - 12);
+    check(threads_owned() == 0 && delivered_total + discarded_total == accepted_total && !src_active,
+          $sformatf("mask %08h, burst of %0d: the unit is not idle at the start", mask, size));
+    first = accepted_total;
+    sent = packets_sent;
+    traffic(ROM_MIN, 512, size, 100);
+    wait_sent(sent + size, 200);
+    drain(1'b1);
+    if (accepted_total - first != size) begin
+      error($sformatf("mask %08h, burst of %0d: %0d packets accepted", mask, size, accepted_total - first));
+      return;
+    end
+
+    // The burst as sent: one segment of 64 bytes each, on consecutive edges, into enabled clusters
+    for (int g = first; g < first + size; g++) begin
+      check(rom_segments(pkt_rom[g]) == 1 && rom_length(pkt_rom[g]) == 16'd64,
+            $sformatf("mask %08h, burst of %0d: order tag %0d is not one segment of 64 bytes", mask, size,
+                      g - epoch_base));
+      check(pkt_accept_edge[g] - pkt_accept_edge[first] == g - first,
+            $sformatf("mask %08h, burst of %0d: packet %0d of the burst accepted %0d edges after the first",
+                      mask, size, g - first, pkt_accept_edge[g] - pkt_accept_edge[first]));
+      check(pkt_state[g] == P_DELIVERED && mask[pkt_cluster[g]],
+            $sformatf("mask %08h, burst of %0d: order tag %0d not delivered to an enabled cluster", mask, size,
+                      g - epoch_base));
+    end
+    if (pkt_state[first] != P_DELIVERED)
+      return;
+
+    // Beat 0 of the first packet, launched one edge before the edge that samples it
+    latency = pkt_beat0_edge[first] - 1 - pkt_accept_edge[first];
+    header_latency_samples++;
+    if (latency > header_latency_max)
+      header_latency_max = latency;
+    $display("latency mask %08h burst %0d: beat 0 of the first packet %0d edges after its segment (cluster %0d)",
+             mask, size, latency, pkt_cluster[first]);
+    check(latency <= HEADER_LATENCY_LIMIT,
+          $sformatf("mask %08h, burst of %0d: beat 0 of the first packet %0d edges after its segment, the limit is %0d",
+                    mask, size, latency, HEADER_LATENCY_LIMIT));
+  endtask
+
   task automatic run_latency();
     int base;
     int c;
     int t;
     int earlier;
+    logic [31:0] masks [6];
+    int sizes [4];
+    masks = '{32'h0000_0001, 32'h0000_000F, 32'hFFFF_FFFF, 32'h0000_00F0, 32'h0000_0011, 32'hF000_0000};
+    sizes = '{1, 4, 8, 16};
     hold_min = 5;
     hold_max = 20;
 
@@ -652,7 +855,25 @@
     end
     drain(1'b1);
     check(header_latency_samples == 8, "not every latency probe was delivered");
+    latency_probe_packet = -1;
+
+    // Bursts into an idle unit: one cluster, one writer bank, every cluster, the other bank of
+    // partition 0, one cluster of each of its banks, and a bank of partition 3. Threads come back a few
+    // cycles after beat 2.
+    hold_min = 2;
+    hold_max = 6;
+    body_mode = 0;
+    for (int m = 0; m < 6; m++) begin
+      enable_write(masks[m]);
+      for (int s = 0; s < 4; s++)
+        latency_burst(masks[m], sizes[s]);
+    end
+    enable_write('1);
+    check(header_latency_samples == 8 + 6 * 4, $sformatf("%0d of %0d latency cases measured",
+                                                         header_latency_samples, 8 + 6 * 4));
     $display("FIGURE header_latency_cycles %0d", header_latency_max);
+    hold_min = 5;
+    hold_max = 20;
 
     // Every thread busy and one packet waiting
     withhold = 1'b1;
@@ -688,6 +909,7 @@
     hold_max = 8;
     check_beat_spacing();
     check_metadata_turns();
+    check_staging();
     finish_run(1'b1);
   endtask
 
@@ -737,6 +959,43 @@
       drain(1'b1);
       ties = metadata_ties - ties;
       check(ties >= 2, $sformatf("partition %0d: %0d ties at the metadata port, too few to judge its turns", p, ties));
+    end
+    enable_write('1);
+  endtask
+
+  // Staged headers while the writer is busy. Two clusters of one writer bank enabled, and groups of
+  // packets: two on consecutive edges, then three on consecutive edges from five edges after the
+  // first. The second pair's header waits behind the first header's reads, the next header finds the
+  // bank's queues empty while the writer is still held on the second header by the header writes, and
+  // headers for the other cluster reach the partition before it starts. Every header must still reach
+  // its own cluster and thread, whole and in order. Each bank of each partition in turn.
+  localparam int STAGING_GROUPS = 20;
+  localparam int STAGING_PERIOD = 20;
+  localparam int STAGING_SECOND_OFFSET = 5;
+
+  task automatic check_staging();
+    int first;
+    int sent;
+    int start;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      enable_write(32'h3 << (4 * bank));
+      drain(1'b1);
+      first = accepted_total;
+      sent = packets_sent;
+      start = cycle + 4;
+      for (int k = 0; k < STAGING_GROUPS; k++) begin
+        while (cycle < start + STAGING_PERIOD * k)
+          @(posedge clk);
+        traffic(ROM_MIN, 512, 2, 100);
+        while (cycle < start + STAGING_PERIOD * k + STAGING_SECOND_OFFSET)
+          @(posedge clk);
+        traffic(ROM_MIN, 512, 3, 100);
+      end
+      wait_sent(sent + 5 * STAGING_GROUPS, 100);
+      drain(1'b1);
+      check(accepted_total - first == 5 * STAGING_GROUPS,
+            $sformatf("bank %0d: %0d of %0d staging packets accepted", bank, accepted_total - first,
+                      5 * STAGING_GROUPS));
     end
     enable_write('1);
   endtask

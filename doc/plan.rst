@@ -500,14 +500,30 @@ thread ownership and order, and measures throughput and latency at the ports.
 The claim and release protocol and the tagger and claim pipelines are also
 model-checked (see the document Model checking).
 
-Two checks answer mutants that earlier runs let through. The ``select`` run
+The ``latency`` run measures the header latency on eight isolated packets and
+on the first packet of bursts of 1, 4, 8 and 16 one-segment packets on
+consecutive edges into an idle unit, with one cluster, one writer bank, two
+banks, one bank of another partition or every cluster enabled. The figure is
+the largest of these, and each is checked against 13. Every run also checks
+each header that surely found no header of its writer bank waiting when it was
+admitted: beat 0 at most 12 edges after the latest edge at which it can have
+been admitted, and beat 1 on the next edge. Admission is not seen at the
+ports, so in back-to-back traffic this check is one edge looser than the
+limit, and the latency run measures it exactly. The latency run also stages a
+header while its writer is held on a queued header and sends headers for
+another cluster of the bank ahead of it.
+
+Three checks answer mutants that earlier runs let through. The ``select`` run
 sends 64 isolated headers, 33 edges apart, into an idle unit with every
 cluster enabled, so every key is equal and only the rotating tie-break
-decides. Every cluster must take a share (2 of the 64 each in the RTL). Every
-run also checks the shared metadata port of each partition: beat 2 follows
-beat 1 on the next edge, unless both writers sent beat 1 together, and then
-the port goes to each writer in turn. The ``latency`` run drives both
-writers of each partition at once so that such ties happen.
+decides. Every cluster must take a share (2 of the 64 each in the RTL). The
+same run then gives one cluster at a time three free threads in one nibble of
+its map beside a loaded cluster of another partition, and the loaded cluster
+must not take headers while it is three or more fuller. Every run also checks
+the shared metadata port of each partition: beat 2 follows beat 1 on the next
+edge, unless both writers sent beat 1 together, and then the port goes to each
+writer in turn. The ``latency`` run drives both writers of each partition at
+once so that such ties happen.
 
 The top's draw has two mutants that no run catches, and a proof of the
 arbiter shows that neither can change its outputs after a reset. Both change a writer bank's slot

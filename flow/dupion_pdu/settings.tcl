@@ -19,7 +19,10 @@ set partition_chains 8
 set macro_halo 1.08
 set sram_channel 10.0
 set sram_hub_gap 12.0
-set sram_lift 4.0
+# The strip between P2 and the register files gets a VDD and a VSS strap of
+# the M7 grid whatever the grid's phase there, so it is one strap pitch plus
+# a strap pair high.
+set sram_lift 9.0
 
 # taps
 set tap_distance 25

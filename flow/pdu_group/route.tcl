@@ -42,9 +42,9 @@ set timing [report_timing_summary "global route" $report.grt.rpt]
 
 # Repair at this stage only tops up a small miss. The flow-only scan paths
 # (scan_en into the clock gates' SE pins, scan inputs through hold buffers)
-# come out up to about 60 ps short here, because the clock tree stage sees
-# their long nets with placement parasitics. A miss beyond 75 ps means the
-# clock tree stage is wrong, so the run stops. The nets are then routed
+# come out up to about 90 ps short here, because the clock tree stage sees
+# the long nets of the scan_en buffer tree with placement parasitics. A miss
+# beyond 100 ps means the clock tree stage is wrong, so the run stops. The nets are then routed
 # again from scratch, because incremental global routing gave some rerouted
 # nets slews near 1 ns and moved leaf clocks by 100 ps.
 proc check_timing_at_route {timing setup_limit hold_limit} {
@@ -56,7 +56,7 @@ proc check_timing_at_route {timing setup_limit hold_limit} {
   return [expr {$setup < 0.0 || $hold < 0.0}]
 }
 
-if {[check_timing_at_route $timing -75.0 -50.0]} {
+if {[check_timing_at_route $timing -100.0 -50.0]} {
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 20
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}

@@ -729,6 +729,36 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 4 x 24,451 + 55,761 = 153,565 cells
      - release_1_1.rst
+   * - bench, writer staging register
+     - both
+     - ``signoff run --only lock,design,bench,mutants,coverage`` at 1d0da74: the ``latency`` run's bursts give 9 edges in every case (33 and a bench failure with the writer of 336ef84); partition mutants 30 of 30 and 20 of 20, coverage 100 / 100%; top mutants 28 of 30 and 20 of 20, coverage 99.55 / 99.35%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - partition 21,317 synthesized cells
+     - release_1_2.rst
+   * - make-signoff-4, partition route trials
+     - pdu_group
+     - 10% allowance: stopped at the first global route (-55.19 ps, ``scan_en`` into a staging clock gate), then at the repaired one (hold -15.14 ps at FF on two scan inputs), then routed with 0 violations at 54.36%; 20% allowance: placed at 49.94%, under the floorplan check's 50%, stopped; 17% allowance: first global route -90.65 ps on the same ``scan_en`` path, stop moved to 100 ps
+     - -1.89 (global route, repaired, 17%)
+     - --
+     - -3.91 (global route, repaired, 17%)
+     - 0
+     - 0 (10% build)
+     - 30,086 cells, 54.36% (10%); placed 50.38% (17%)
+     - release_1_2.rst
+   * - make-signoff-4, top floorplan trial
+     - dupion_pdu
+     - floorplan and placement on the rebuilt partition's clock-tree views in a clone of its own: ``PDN-0179`` (no VSS strap in the 4 um strip between P2 and the register files), then placed with the files 9 um above P2
+     - +78.49 (placed)
+     - 0
+     - --
+     - --
+     - --
+     - 49,330 cells, die 385.8 x 321.6 um, logic region 30.34%
+     - release_1_2.rst
 
 Pictures
 --------

@@ -1,0 +1,104 @@
+Release 1.2: the writer's staging register
+==========================================
+
+Release 1.2 rebuilds both levels, frozen design, kit update and spare
+cells, on RTL whose writer banks each hold a 512-bit staging register
+(9c5c2e0). Release 1.1's writer read a header from its bank's single-port
+header store only in cycles without a header write into the bank, so a
+burst of headers into one bank held back even the first header of the
+burst. A header that finds the bank's queues empty is now captured in the
+staging register as well as in the store, and its beats 0 and 1 are
+selected from the register (specification, sections Pipeline and
+Partition).
+
+Bench before and after
+----------------------
+
+The ``latency`` run now measures beat 0 of the first packet of bursts of
+1, 4, 8 and 16 one-segment packets on consecutive edges into an idle unit,
+beside its eight isolated packets. Edges from the first segment to beat 0
+of the burst's first packet:
+
+======================================  =================  =================
+``CLUSTER_ENABLE``                      writer of 336ef84  writer of 9c5c2e0
+======================================  =================  =================
+0x0000_0001 (one cluster)               9 / 12 / 16 / 24   9 / 9 / 9 / 9
+0x0000_000F (bank 0 of partition 0)     9 / 15 / 19 / 30   9 / 9 / 9 / 9
+0x0000_00F0 (bank 1 of partition 0)     9 / 15 / 19 / 33   9 / 9 / 9 / 9
+0x0000_0011 (one cluster of each bank)  9 / 11 / 11 / 11   9 / 9 / 9 / 9
+0xF000_0000 (a bank of partition 3)     9 / 12 / 16 / 30   9 / 9 / 9 / 9
+0xFFFF_FFFF                             9 / 9 / 9 / 9      9 / 9 / 9 / 9
+``FIGURE header_latency_cycles``        33 (bench fails)   9
+======================================  =================  =================
+
+The old writer's figures are from the committed bench run on a copy of the
+tree with ``rtl/group/pdu_group_writer.sv`` and ``rtl/group/pdu_group.sv``
+of 336ef84 (``signoff run --only design,bench``, ``BENCH FAIL``, 23
+errors). With the staging register, ``signoff run --only
+lock,design,bench,mutants,coverage`` passes at both levels: the partition
+with mutants 30 of 30 and 20 of 20 control and 100% coverage, the top with
+28 of 30 and 20 of 20 and 99.55% of lines and 99.35% of branches. The top's
+two survivors are the slot credit mutants that ``make formal-credit``
+covers. ``make formal-dispatch`` needed one more strengthening assertion (a
+staged header is queued, or is the header in progress at its beat 1 read),
+and ``make formal-done`` and ``make xcheck-rtl`` pass unchanged.
+
+Partition
+---------
+
+The partition's synthesized netlist grew from 17,876 cells (synth-1) to 21,317. Its
+outline is derived from the synthesized area, so the first build (core
+180.1 x 112.3 um) stopped at its first global route::
+
+    slow         -55.19     -1227.46      14.18         0.00
+    fast          84.34         0.00     -19.77     -7236.78
+    Error: route.tcl, 68 global route: setup -55.186966328583516 ps, hold -19.7713096685247 ps, limits -50.0 and -50.0 ps
+
+The worst path was ``scan_en`` into the SE pin of writer 1's staging clock
+gate, which the tree clocks about 175 ps in, and the next ``scan_in[6]``
+through two hold buffers into ``meta[33]`` SI. Both are flow-only paths,
+since the sign-off modes hold ``scan_en`` by case analysis. The stage's
+first stop was moved to 75 ps (73363b9). The repaired and re-routed layout
+then read setup +38.6 ps and hold -15.1 ps at the fast corner on two
+scan inputs, whose hold buffers the setup repair had taken out, and the
+stage stopped again at its -5 ps hold limit. The routed-database repair
+round fixes hold on extracted parasitics, so the second stop was moved to
+-20 ps (7764a73). That build routed with 0 violations at 54.36%
+utilization (30,086 cells), above the 54% that the floorplan check allows
+before the repair round, the kit update and the spares add to it. Its cells
+were 24% above the synthesized and scan-swapped area, against about 20% in
+release 1.0. An allowance of 20% (7a71950) put the globally placed layout
+at 49.94% in CI's floorplan check, which holds the placed layout to the
+same 52% +/- 2, and that build was stopped in its detailed routing. The
+routed cells are about 5.3% above the placed ones, so the allowance is now
+17% (5ae222b): core 181.9 x 113.9 um, placed at 50.38%. Its first global
+route read::
+
+    slow         -90.65     -3486.45      -3.45        -6.35
+    fast         124.00         0.00     -17.27      -182.87
+
+again on ``scan_en`` into writer 0's staging clock gate, clocked 152.6 ps
+into the tree. The placement stage's ``scan_en`` buffer tree reaches it
+through a BUFx3 taking 136 ps and a wire with 268.6 ps of slew at the pin;
+after the clock tree the path had read +9.5 ps on placement parasitics. The
+next ten paths were the output registers' gates and queue flops' SE pins,
+all on ``scan_en``. The first stop moved to 100 ps (b71bbc8), and the
+repaired and re-routed layout read -1.89 ps setup at the slow corner and
+-3.91 ps hold at the fast corner, and -1.42 / +4.77 ps after the design-rule
+rounds, before detailed routing.
+
+Top
+---
+
+A trial of the top's floorplan and placement on the rebuilt partition's
+clock-tree views, in a clone of its own, stopped in the power grid::
+
+    [WARNING PDN-0178] Remaining channel (67.6080, 122.9220) - (132.9520, 126.2520) on M7 for nets: VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+The partition is now 116.64 um high, and the 4 um strip between P2 and the
+sequence-table register files held a VDD strap of the 7.2 um M7 grid but no
+VSS strap. The register files now sit 9 um above P2, one pitch and a strap
+pair, so the strip holds both at any phase (663f06f). The trial then
+placed the top at 385.8 x 321.6 um with setup +78.5 ps, 49,330 cells and
+the logic region at 30.34%, the pending utilization item.

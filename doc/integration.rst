@@ -125,7 +125,7 @@ Every flop is a scan flop, and both levels declare their scan ports in the
 RTL. The top has 40 chains, each on its own port pair (``scan_in[k]`` to
 ``scan_out[k]``), with ``scan_en`` common to all. Chains 0 to 31 run through
 the four partitions, eight each (``u_group0`` has 0 to 7, and so on), with
-572 or 573 flops. Chains 32 to 38 hold the top's own core-domain flops
+701 or 702 flops. Chains 32 to 38 hold the top's own core-domain flops
 (1,000 or 1,001 each) and chain 39 its 272 AXI-domain flops, so no chain
 changes clock. The kit's scan flop has only an inverting output, so a chain
 of odd length shifts out inverted. During shift ``scan_en`` is high and both

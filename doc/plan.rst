@@ -384,7 +384,7 @@ Scan
 
 Every flop is a scan flop. The flow maps flops to DFFHQN and swaps them for
 SDFH after floorplanning, then stitches chains by location after global
-placement. The partition has 8 chains of 572 or 573 flops, each on its own
+placement. The partition has 8 chains of 701 or 702 flops, each on its own
 port pair, so the top's chains 0 to 31 run through the four partitions. The
 top's own core flops form chains 32 to 38 (1,000 or 1,001 flops) and its 272
 AXI-domain flops chain 39, so no chain changes clock. No chain ends on a

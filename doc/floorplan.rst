@@ -25,36 +25,38 @@ Outline
 Utilization is the standard-cell area (taps included, fill excluded) plus the
 macro area, over the core. The floorplan script computes the outline from the
 synthesized netlist every time it runs, so the numbers below move with the
-RTL. These are from the netlist of the first full placement.
+RTL. These are from the netlist with the writer banks' staging registers.
 
 =============================================  ==============
 Item                                           Area (um2)
 =============================================  ==============
-Standard cells from synthesis                  2,428.9
-Scan swap, DFFHQNx1 to SDFHx1 (4,580 flops)    333.9
-Placement allowance, 10% of the two above      276.3
-Taps and endcaps                               64.6
+Standard cells from synthesis                  2,932.6
+Scan swap, DFFHQNx1 to SDFHx1 (5,614 flops)    409.3
+Placement allowance, 17% of the two above      568.1
+Taps and endcaps                               69.3
 Header SRAMs, 4 x 33.25 x 46.8 um              6,224.4
 Metadata register files, 2 x 8.36 x 33.6 um    561.8
-Total                                          9,889.8
-Core at 52%                                    19,018.9
+Total                                          10,765.5
+Core at 52%                                    20,702.8
 =============================================  ==============
 
 =============================================  ==============
 Dimension                                      Value
 =============================================  ==============
-Core at 1.6:1                                  174.53 x 109.08 um
+Core at 1.6:1                                  181.87 x 113.94 um
 Core margin on every side                      1.08 um
-Die                                            176.69 x 111.24 um
-Rows of 0.27 um                                404
+Die                                            184.03 x 116.10 um
+Rows of 0.27 um                                422
 =============================================  ==============
 
 The core height is rounded to two rows (0.54 um) and its width to 0.432 um,
 a common multiple of the site and the M3 and M5 pitches. The placement
-allowance covers the port buffers and the repair buffers. The first placement
-grew the cells by 8.6%, and we keep the rest for the clock tree and hold
-buffers. That placement came out at 51.79%. ``scripts/check_floorplan.py``
-holds the placed database to 52% within 2 points.
+allowance covers the port, repair, clock tree and hold buffers. The routed
+cells come out about 24% above the synthesized and scan-swapped area and
+about 5% above the placed ones, and ``scripts/check_floorplan.py`` holds
+both the placed and the final database to 52% within 2 points, so the
+allowance is 17%. make-signoff-4 placed the partition at 50.38% and
+finished it at 52.31%.
 
 The first estimate in the plan was 185 x 116 um for 22,000 cells. The
 synthesized partition has about 18,000 cells, so the outline is smaller and

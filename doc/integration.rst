@@ -92,9 +92,11 @@ Interface             Side     Notes
 ``scan_``, ``clk``    west
 ====================  =======  ===============================================
 
-The top is 369.414 x 310.77 um. Its signals route on M1 to M7 and its supply
-on M7 to M9, with the supply pins on M9. The partition ``pdu_group`` is
-176.688 x 111.24 um, routes M1 to M6 and has its supply pins on its M6
+The top of release 1.1 is 369.414 x 310.77 um, around a partition of
+176.688 x 111.24 um. Release 1.2's partition ``pdu_group`` is 184.032 x
+116.1 um, and its top, not yet built, comes out at about 384 x 320 um. The
+top's signals route on M1 to M7 and its supply on M7 to M9, with the supply
+pins on M9. The partition routes M1 to M6 and has its supply pins on its M6
 straps. The top places it four times (``u_group0`` MX, ``u_group1`` R180,
 ``u_group2`` R0, ``u_group3`` MY). Each abstract (LEF) obstructs every
 layer that its level uses and keeps the supply straps as pins.

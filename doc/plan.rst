@@ -32,8 +32,9 @@ The partition is hardened once and placed four times (``u_group0`` to
 register file.
 
 The planned size was about 105,000 placed cells: 22,000 in the partition and
-17,000 of the top's own. Placed and routed, the design has 4 x 24,164 +
-55,141 = 151,797 cells, taps and fill not counted. The queue depth stays at
+17,000 of the top's own. Placed and routed, the design has 4 x 27,785 +
+55,141 = 166,281 cells, taps and fill not counted, with the top's figure
+from release 1.0 until its rebuild. The queue depth stays at
 16, for the reason the run record First synthesis and the queue depth gives:
 entries beyond 16 can never be used, since a cluster has 16 threads. The
 difference is in cells that the estimate left out, chiefly the top's port
@@ -43,19 +44,19 @@ paths. The corrected planned size of each level is this.
 =================================  ==============  ======================
 Cells (taps and fill excluded)     pdu_group       dupion_pdu
 =================================  ==============  ======================
-Synthesized logic and flops        16,881          36,589
+Synthesized logic and flops        20,097          36,589
 Port buffers                       2,856           9,961
 Header bus buffers                 --              1,294
-Hold buffers                       2,529           4,387
-Repair and scan buffers            1,577           2,360
-Clock tree buffers                 321             550
-Total                              24,164          55,141
-Taps and endcaps, besides          2,254           4,923
+Hold buffers                       2,781           4,387
+Repair and scan buffers            1,661           2,360
+Clock tree buffers                 390             550
+Total                              27,785          55,141
+Taps and endcaps, besides          2,400           4,923
 =================================  ==============  ======================
 
 The figures are from ``scripts/cell_breakdown.py`` on the final layouts:
-the partition's fourth build (eco-4) and the top's make-built final
-(finish-3). The script sorts cells by the names that the flow's stages give
+the partition's frozen build of make-signoff-4, with the staging registers,
+and the top's make-built final of release 1.0 (finish-3). The script sorts cells by the names that the flow's stages give
 them, and a cell with a netlist name counts as synthesized.
 
 Pipeline
@@ -315,11 +316,15 @@ an open item.
 ==========  ========================  ========================  ==============
 Level       Die (um)                  Core (um)                 Die area (um2)
 ==========  ========================  ========================  ==============
-pdu_group   176.688 x 111.240         174.528 x 109.080,        19,654.8
+pdu_group   184.032 x 116.100         181.872 x 113.940,        21,366.1
                                       at (1.08, 1.08)
 dupion_pdu  369.414 x 310.770         367.254 x 308.610,        114,802.8
                                       at (1.08, 1.08)
 ==========  ========================  ========================  ==============
+
+The top's row is release 1.1's, around the partition of 176.688 x 111.240
+um. Around the partition with the staging registers its floorplan script
+gives about 384 x 320 um, which release 1.2's top build will fix.
 
 Power
 -----

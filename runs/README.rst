@@ -759,6 +759,26 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - 49,330 cells, die 385.8 x 321.6 um, logic region 30.34%
      - release_1_2.rst
+   * - make-signoff-4, partition frozen
+     - pdu_group
+     - ``make signoff`` in a clean clone at f1de896 on the 17% outline: route stage 0 router violations, repair round +14.80 / +8.39 ps extracted; sign-off (``--record``) SIGNOFF FAIL on the locked die-area goal alone (21,366 against 19,655 um2, pending), 26 checks passed; floorplan check 52.31%
+     - +15.48
+     - 0
+     - +6.84
+     - 0
+     - 0
+     - 27,785 cells, 3,984 um2, 52.31%
+     - release_1_2.rst
+   * - make-signoff-4, top frozen
+     - dupion_pdu
+     - route stage stopped at its first global route: the tagger's register files clocked 119 to 145 ps after the registers' mean, hold chains on their data pins
+     - -216.46 (global route)
+     - -8,184.8
+     - -224.13 (global route)
+     - --
+     - --
+     - die about 384 x 320 um
+     - release_1_2.rst
 
 Pictures
 --------

@@ -85,7 +85,41 @@ next ten paths were the output registers' gates and queue flops' SE pins,
 all on ``scan_en``. The first stop moved to 100 ps (b71bbc8), and the
 repaired and re-routed layout read -1.89 ps setup at the slow corner and
 -3.91 ps hold at the fast corner, and -1.42 / +4.77 ps after the design-rule
-rounds, before detailed routing.
+rounds, before detailed routing. The route stage ended with 0 router
+violations at 52.20%, and its repair round on the routed database (298
+hold buffers) read setup +14.80 ps at the slow corner and hold +8.39 ps at
+the fast one on extracted parasitics.
+
+make-signoff-4 then started in the clean clone at f1de896, with every make
+stage of the partition kept by its stamps. The partition's sign-off, at
+the driver's 2 cores, took 35 minutes::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 21366 (at most 19655)
+    SIGNOFF FAIL pdu_group (not signed off): 26 passed; failed: goals
+
+Every other check passed, with setup +15.48 ps, hold +6.84 ps, IR drop
+0.255% (VDD) and 0.300% (VSS), clock slew 41.4 ps, 0 router and DRC
+violations beyond the stock markers, and mutants and coverage as in the
+bench run. The recorded figures are in ``runs/signoff.csv``. The goal is
+release 1.0's die, from the lock; at the 52% utilization of the
+requirements the staging registers need 21,366 um2, so the miss stands in
+``signoff/pending``. The floorplan check passes on the final database
+(52.31%, 8 chains of 701 or 702 flops), and ``scripts/slvt_share.py``
+gives 14.37%. ``scripts/cell_breakdown.py`` counts 27,785 cells: 20,097
+synthesized, 2,856 port buffers, 2,781 hold buffers, 1,661 repair and scan
+buffers and 390 clock buffers.
+
+========================  ==================  ==================
+Partition                 release 1.0 frozen  release 1.2 frozen
+========================  ==================  ==================
+Die (um)                  176.688 x 111.240   184.032 x 116.100
+Cells                     24,164              27,785
+Utilization               53.65%              52.31%
+Setup SS / hold FF (ps)   +24.8 / +6.8        +15.5 / +6.84
+IR drop VDD, VSS          0.227, 0.232%       0.255, 0.300%
+Power                     44.0 mW             44.9 mW
+========================  ==================  ==================
 
 Top
 ---
@@ -102,3 +136,21 @@ VSS strap. The register files now sit 9 um above P2, one pitch and a strap
 pair, so the strip holds both at any phase (663f06f). The trial then
 placed the top at 385.8 x 321.6 um with setup +78.5 ps, 49,330 cells and
 the logic region at 30.34%, the pending utilization item.
+
+The top's frozen build in make-signoff-4 stopped at its first global
+route::
+
+    Error: route.tcl, 149 global route: setup -216.46151624373385 ps, hold -224.1321581738219 ps, limits -100.0 and -50.0 ps
+
+Both misses are on the tagger's register files. Their clock pins, on the
+files' north edges at y = 163 um, hang on the 4th-level net
+``clknet_4_2_0_clk_regs`` (and ``_4_3_0``), whose driver sits at y = 123.4
+um below the row, and arrive 119 to 145 ps after the registers' mean at
+the slow corner (666.6 to 692.2 ps against 547.3 ps). The 50 ps hold of the
+files' data pins then took chains of up to nine HB4 hold buffers on paths
+such as ``u_header/e4_hash[2]`` to ``g_ram[0]`` ``wdata_in[5]``, which
+leaves setup 216 ps short. The SRAM clock buffers join the net that feeds
+the nearest register leaf, and that net's driver now lies on the far side
+of the file row, 40 um away. This was not fixed in this run; the next top
+build needs the files' clocks at the registers' mean before its route
+stage.

@@ -50,18 +50,18 @@ dupion_pdu_spare,wire_length_um,642042
 pdu_group,bench_header_latency_cycles,9
 pdu_group,bench_packets_per_cycle,1
 pdu_group,bench_release_latency_cycles,4
-pdu_group,cell_area_um2,3362.02
-pdu_group,core_area_um2,19037.5
-pdu_group,die_area_um2,19654.8
+pdu_group,cell_area_um2,3984.42
+pdu_group,core_area_um2,20722.5
+pdu_group,die_area_um2,21366.1
 pdu_group,excepted_endpoints,0
 pdu_group,exceptions,2
-pdu_group,hold_slack_ns,0.006752
+pdu_group,hold_slack_ns,0.00684
 pdu_group,period_ns,1.17647
-pdu_group,power_mw,44.0426
-pdu_group,setup_slack_ns,0.024825
-pdu_group,synth_cells,17867
-pdu_group,timed_endpoints,25100
-pdu_group,wire_length_um,292230
+pdu_group,power_mw,44.8762
+pdu_group,setup_slack_ns,0.015477
+pdu_group,synth_cells,21311
+pdu_group,timed_endpoints,29240
+pdu_group,wire_length_um,327643
 pdu_group_eco,bench_header_latency_cycles,9
 pdu_group_eco,bench_packets_per_cycle,1
 pdu_group_eco,bench_release_latency_cycles,4

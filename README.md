@@ -12,37 +12,44 @@ with 28 SRAMs in all.
 
 ![Routed top level](runs/dupion_pdu_final_small.png)
 
-The routed top (finish-4) with its partitions drawn as abstracts around the
-spine and P3 raised over the fuse keep-out at the southeast corner.
+The routed top of release 1.0 (finish-4) with its partitions drawn as
+abstracts around the spine and P3 raised over the fuse keep-out at the
+southeast corner.
 
 ## Targets
 
 Release 1.0 rests on the runs of commit 57234cd, and its figures are from
 make-signoff-1, its clean `make signoff` run; release 1.1 adds spare cells
 to the kit update, and its figures are from make-signoff-3 ([Run
-table](runs/README.rst)). The kit update is each level's ECO build at 10%
-more M1-M7 capacitance. Two figures are the partition's and the top's, and
-a third is flat timing.
+table](runs/README.rst)). Both were built from the RTL before 9c5c2e0,
+whose writer let a burst of headers into one writer bank hold back the
+burst's first header for up to 33 cycles. Release 1.2 is the RTL from
+9c5c2e0 on, with a staging register in each writer bank; its layouts are
+being rebuilt in make-signoff-4 and are not signed off yet (Release 1.2:
+the writer's staging register). The kit update is each level's ECO build
+at 10% more M1-M7 capacitance. Two figures are the partition's and the
+top's, and a third is flat timing. The 1.2 column gives the bench figures
+of the current RTL and the partition's frozen layout so far.
 
-| Target | Limit | 1.0 frozen build | 1.0 kit update | 1.1 spare cells |
-|---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps |
-| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps |
-| Throughput | 1 packet per cycle | 1.0 | 1.0 | 1.0 |
-| Header latency | at most 13 cycles | 9 | 9 | 9 |
-| Release to reclaimable | at most 5 cycles | 4 | 4 | 4 |
-| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% |
-| Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | 35.08% (open) |
-| Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan |
-| SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | 9.46% / 10.58% |
-| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% |
-| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps |
-| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over |
-| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 |
-| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 |
-| Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | same RTL |
-| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL |
+| Target | Limit | 1.0 frozen build | 1.0 kit update | 1.1 spare cells | 1.2, so far |
+|---|---|---|---|---|---|
+| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps | +15.5 ps, partition only |
+| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps | +6.84 ps, partition only |
+| Throughput | 1 packet per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
+| Header latency | at most 13 cycles | 9 isolated, 33 in bursts (missed) | same RTL | same RTL | 9 isolated and in bursts |
+| Release to reclaimable | at most 5 cycles | 4 | 4 | 4 | 4 |
+| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% | 52.31% |
+| Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | 35.08% (open) | not built |
+| Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan | not built |
+| SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | 9.46% / 10.58% | 14.37%, partition only |
+| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.255, 0.300%, partition only |
+| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps | 41.4 ps (sign-off's figure), partition only |
+| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over | 0 pins over, partition only |
+| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0, partition only |
+| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 | not built |
+| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 | partition 27,785 |
+| Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | same RTL | 100, 100 / 99.55, 99.35% |
+| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL | 30, 20 / 28, 20 |
 
 ## Release 1.1: spare cells
 
@@ -78,14 +85,28 @@ Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
 and pass their release bars in make-signoff-1 (Release 1.0). Release 1.1 is
 made: in make-signoff-3 both levels give SIGNOFF PASS with their spares in
 place, no start cell moved and 0 banned instances, pass their release bars
-and have their hand-off views. make-signoff-3 also rebuilt release 1.0's
-layouts with its figures, with every record unchanged. The comments of the
-top's spare stage were corrected after the run (no command changed), so
-the next `make` runs that stage again. The specification, frozen RTL,
-testbench, protocol models and hand-off views are done. Open items and caveats:
+and have their hand-off views. Both releases carry the writer that misses
+the header latency limit in bursts into one writer bank.
 
-- Top logic utilization is 35.08% on the 1.1 layout against 52%, the one pending row (Top closure trials to global route).
+Release 1.2, the RTL with the writer's staging register, is not signed off.
+The specification, RTL, testbench and proofs are done for it, and its bench
+meets every figure at both levels. make-signoff-4 rebuilds its layouts in a
+clean clone with its own build folder, at f1de896. The partition's frozen
+layout (184.032 x 116.1 um, 27,785 cells, 52.31% utilization) passes 26 of
+the sign-off's 27 checks; the one miss is the locked goal of at most
+19,655 um2 of die, release 1.0's, against 21,366 um2 (a pending row). The
+top's frozen build stopped at its first global route, 216 ps short of setup
+and 224 ps of hold on the tagger's register files, whose clocks arrive 119
+to 145 ps after the registers' mean at the slow corner. The scripts of
+releases 1.0 and 1.1 (kit update ECO, spare stages) are not tied to their
+layouts and run again on the rebuilt ones. Open items and caveats:
+
+- Release 1.2 is not built beyond the partition's frozen layout: the top's frozen build (its tagger register files' clock arrival), both levels' kit update and spare stages, their sign-offs, release bars and hand-off views remain (Release 1.2: the writer's staging register).
+- The partition of release 1.2 misses the locked die-area goal (21,366 against 19,655 um2), which is release 1.0's die; the requirements' 52% utilization with the staging registers needs the larger outline. The top's goal of 114,803 um2 will be missed the same way (about 384 x 320 um). The partition's miss stands in `signoff/pending`.
+- Top logic utilization is 35.08% on the 1.1 layout against 52%, the one pending row (Top closure trials to global route); the 1.2 top placed at 30.34% in a trial.
 - No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again three times in its build folder (Release 1.1: spare cells).
+- A header queued behind another header of its writer bank still reads the header store only in cycles without a header write into the bank, so it can wait past 13 cycles while the bank takes a burst. The interface specification (section Cluster writes) states which headers the limit covers and bounds the wait by the bank's 64 slots; no test measures that bound.
+- The bench cannot see admission, so its check of covered headers in back-to-back traffic is one edge looser than the limit; the `latency` run measures the limit exactly on isolated packets and on the first packet of bursts.
 - The top's spare stage runs each router round in a session of its own, because the router, as far as its log shows, reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-3 that took 207 nets and left 0 markers (Release 1.1: spare cells, make-signoff-3, the top's spare routing).
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).

@@ -72,51 +72,9 @@ proc update_clock_timing {} {
   sta::worst_slack_cmd max
 }
 
-# SRAM clocks on the register tree
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set leaf_buffers {}
-foreach entry [clock_tree_nets] {
-  lassign $entry net gated
-  if {$gated} {
-    continue
-  }
-  set driver {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$driver ne {} && $registers > 0} {
-    lappend leaf_buffers [list [$driver getInst] {*}[pin_center $driver]]
-  }
-}
-puts "register tree: [llength $leaf_buffers] leaf buffers"
-
-set index 0
-foreach iterm $sram_clock_pins {
-  lassign [pin_center $iterm] x y
-  set best {}
-  foreach leaf $leaf_buffers {
-    lassign $leaf buffer leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $buffer $distance]
-    }
-  }
-  set feed [[[lindex $best 0] findITerm A] getNet]
-  $iterm connect $feed
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [sta::find_pin [$iterm getName]]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
-  puts "[$iterm getName]: clkbuf_sram_$index on [$feed getName], beside [[lindex $best 0] getName]"
-  incr index
 }
 
 set_propagated_clock [all_clocks]
@@ -294,19 +252,23 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set ungated_mean [mean_latency $ungated slow]
-puts [format "ungated registers: %d, mean %.1f ps" [llength $ungated] $ungated_mean]
-foreach gate $gates {
-  set registers [gated_registers $gate]
-  set pads 0
-  set input [$gate findITerm CLK]
-  while {[set offset [expr {[mean_latency $registers slow] - $ungated_mean}]] < -$tolerance && $pads < 20} {
-    pad_before $input clkbuf_gate_pad
-    incr pads
-    update_clock_timing
+proc balance_gates {} {
+  global gates ungated tolerance
+  set ungated_mean [mean_latency $ungated slow]
+  puts [format "ungated registers: %d, mean %.1f ps" [llength $ungated] $ungated_mean]
+  foreach gate $gates {
+    set registers [gated_registers $gate]
+    set pads 0
+    set input [$gate findITerm CLK]
+    while {[set offset [expr {[mean_latency $registers slow] - $ungated_mean}]] < -$tolerance && $pads < 20} {
+      pad_before $input clkbuf_gate_pad
+      incr pads
+      update_clock_timing
+    }
+    puts [format "%s: %d registers, %d pad stages, offset %.1f ps" [$gate getName] [llength $registers] $pads $offset]
   }
-  puts [format "%s: %d registers, %d pad stages, offset %.1f ps" [$gate getName] [llength $registers] $pads $offset]
 }
+balance_gates
 
 # partitions
 set partition_latency [dict create]
@@ -403,32 +365,36 @@ proc trunk_point {tap_x tap_y end_x end_y along} {
   return [list $end_x [expr {$tap_y + ($end_y > $tap_y ? 1 : -1) * ($along - $run_x)}]]
 }
 
-proc lay_trunk {name tap iterm end_x end_y} {
+proc lay_trunk {kind name tap iterms end_x end_y {tap_cell BUFx12_ASAP7_75t_L} {pin_cell BUFx8_ASAP7_75t_L}} {
   global dbu repeater_step tap_offset
   lassign $tap tap_net tap_arrival tap_x tap_y
   set length [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
-  set trunk [clock_net clknet_partition_${name}_trunk]
+  set trunk [clock_net clknet_${kind}_${name}_trunk]
   set buffers {}
   lassign [trunk_point $tap_x $tap_y $end_x $end_y [expr {min($tap_offset * $dbu, $length / 2.0)}]] x y
-  lappend buffers [clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_tap $tap_net $trunk $x $y]
+  lappend buffers [clock_buffer $tap_cell clkbuf_${kind}_${name}_tap $tap_net $trunk $x $y]
   set stages [expr {int(ceil($length / ($repeater_step * $dbu))) - 1}]
   puts "$name: trunk of [expr {$length / $dbu}] um from [$tap_net getName], $stages repeaters"
   for {set stage 1} {$stage <= $stages} {incr stage} {
     lassign [trunk_point $tap_x $tap_y $end_x $end_y [expr {$length * $stage / ($stages + 1)}]] x y
-    set next [clock_net clknet_partition_${name}_trunk$stage]
-    lappend buffers [clock_buffer BUFx12_ASAP7_75t_L clkbuf_partition_${name}_repeater$stage $trunk $next $x $y]
+    set next [clock_net clknet_${kind}_${name}_trunk$stage]
+    lappend buffers [clock_buffer BUFx12_ASAP7_75t_L clkbuf_${kind}_${name}_repeater$stage $trunk $next $x $y]
     set trunk $next
   }
-  set pin_net [clock_net clknet_partition_$name]
-  set pin_buffer [clock_buffer BUFx8_ASAP7_75t_L clkbuf_partition_${name}_pin $trunk $pin_net $end_x $end_y]
+  set pin_net [clock_net clknet_${kind}_$name]
+  set pin_buffer [clock_buffer $pin_cell clkbuf_${kind}_${name}_pin $trunk $pin_net $end_x $end_y]
   lappend buffers $pin_buffer
-  $iterm connect $pin_net
+  foreach iterm $iterms {
+    $iterm connect $pin_net
+  }
   update_clock_timing
   return $buffers
 }
 
-proc remove_trunk {buffers iterm} {
-  $iterm disconnect
+proc remove_trunk {buffers iterms} {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
   foreach buffer $buffers {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -436,22 +402,27 @@ proc remove_trunk {buffers iterm} {
   }
 }
 
+# A point 2 um outside the macro's edge nearest to the pin
+proc outside_point {iterm} {
+  global dbu
+  set box [[$iterm getInst] getBBox]
+  lassign [pin_center $iterm] pin_x pin_y
+  set step [expr {2 * $dbu}]
+  set edges [list \
+    [list [expr {abs($pin_y - [$box yMax])}] 0 $step] \
+    [list [expr {abs($pin_y - [$box yMin])}] 0 -$step] \
+    [list [expr {abs($pin_x - [$box xMax])}] $step 0] \
+    [list [expr {abs($pin_x - [$box xMin])}] -$step 0]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> out_x out_y
+  return [list [expr {$pin_x + $out_x}] [expr {$pin_y + $out_y}]]
+}
+
 set taps [tap_points]
 set pin_buffers [dict create]
 puts [format "register tree: %d tap points, %.1f to %.1f ps" [llength $taps] [lindex $taps 0 1] [lindex $taps end 1]]
 foreach iterm $partition_clock_pins {
   set name [[$iterm getInst] getName]
-  set part_box [[$iterm getInst] getBBox]
-  lassign [pin_center $iterm] pin_x pin_y
-  set step [expr {2 * $dbu}]
-  set edges [list \
-    [list [expr {abs($pin_y - [$part_box yMax])}] 0 $step] \
-    [list [expr {abs($pin_y - [$part_box yMin])}] 0 -$step] \
-    [list [expr {abs($pin_x - [$part_box xMax])}] $step 0] \
-    [list [expr {abs($pin_x - [$part_box xMin])}] -$step 0]]
-  lassign [lindex [lsort -real -index 0 $edges] 0] -> out_x out_y
-  set end_x [expr {$pin_x + $out_x}]
-  set end_y [expr {$pin_y + $out_y}]
+  lassign [outside_point $iterm] end_x end_y
   set target [expr {[mean_clock_arrival core_clk slow] - [dict get $partition_latency slow]}]
 
   set delay 60.0
@@ -461,7 +432,7 @@ foreach iterm $partition_clock_pins {
       set tap $candidate
     }
   }
-  set buffers [lay_trunk $name $tap $iterm $end_x $end_y]
+  set buffers [lay_trunk partition $name $tap [list $iterm] $end_x $end_y]
   for {set round 0} {$round < 4} {incr round} {
     set delay [expr {[pin_latency $iterm slow] - [lindex $tap 1]}]
     puts [format "%s: tap %s at %.1f ps, tap to pin %.1f ps, offset %.1f ps" $name [[lindex $tap 0] getName] \
@@ -475,24 +446,30 @@ foreach iterm $partition_clock_pins {
     if {[lindex $better 0] eq [lindex $tap 0]} {
       break
     }
-    remove_trunk $buffers $iterm
+    remove_trunk $buffers [list $iterm]
     set tap $better
-    set buffers [lay_trunk $name $tap $iterm $end_x $end_y]
+    set buffers [lay_trunk partition $name $tap [list $iterm] $end_x $end_y]
   }
   dict set pin_buffers $name [lindex $buffers end]
 }
 
 # A partition far from the clk port can't be reached early enough from the
 # first tap. The rest of the register tree is then padded after that tap
-# until the latest partition is within the tolerance.
+# until the latest partition is within the tolerance. The tree builder
+# hangs the clock gates' tree on the clk port's net beside the register
+# tree's first buffer, so each pad stage goes in on both: in make-signoff-4,
+# whose root took 11 stages on the register side alone, the gated header
+# registers were clocked about 300 ps before the ungated ones.
 set root_net [lindex $taps 0 0]
+set port_net [[$block findBTerm clk] getNet]
 proc latest_partition {} {
   global partition_clock_pins
   return [tcl::mathfunc::max {*}[lmap iterm $partition_clock_pins {balanced_offset $iterm}]]
 }
 
 proc pad_root {root_net count} {
-  global dbu
+  global dbu port_net
+  set root_inst [[net_driver $root_net] getInst]
   for {set index 0} {$index < $count} {incr index} {
     set loads {}
     foreach iterm [$root_net getITerms] {
@@ -504,6 +481,22 @@ proc pad_root {root_net count} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkbuf_root_pad -net_name clknet_root_pad
+    if {$port_net eq $root_net} {
+      continue
+    }
+    set side_loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $root_inst
+          && ![string match clkbuf_partition* [[$iterm getInst] getName]]} {
+        lappend side_loads $iterm
+      }
+    }
+    if {[llength $side_loads]} {
+      lassign [pin_center [lindex $side_loads 0]] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $side_loads {sta::find_pin [$iterm getName]}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_gate_root_pad -net_name clknet_gate_root_pad
+    }
   }
   update_clock_timing
 }
@@ -511,6 +504,16 @@ proc pad_root {root_net count} {
 set root_pads [pad_until latest_partition [list pad_root $root_net]]
 set late [latest_partition]
 puts [format "register tree: %d pad stages after %s, latest partition %.1f ps" $root_pads [$root_net getName] $late]
+# The two sides' pad stages drive different loads, and in a trial of the
+# shared padding the gated registers ended 25 ps before the ungated ones
+# after 7 stages, so the gates are balanced again.
+balance_gates
+set gated {}
+foreach gate $gates {
+  lappend gated {*}[gated_registers $gate]
+}
+puts [format "registers, slow corner: %d ungated at a mean of %.1f ps, %d behind clock gates at %.1f ps" \
+  [llength $ungated] [mean_latency $ungated slow] [llength $gated] [mean_latency $gated slow]]
 
 foreach iterm $partition_clock_pins {
   set name [[$iterm getInst] getName]
@@ -544,6 +547,101 @@ proc pad_axi {axi_net count} {
 set pads [pad_until axi_gap [list pad_axi $axi_net]]
 puts [format "axi_clk: %d pad stages, mean %.1f ps against %.1f ps for core_clk" $pads \
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival core_clk slow]]
+
+# register files
+# Each register file's clock pins get a trunk of their own from the register
+# tree, as a partition's clk does: a buffer beside a tap, a repeater every
+# 60 um and a buffer just outside the file beside the pins.
+# The tap is the nearest one whose arrival plus the trunk's measured delay
+# lands within the tolerance of the core_clk registers' mean at the slow
+# corner, and a pin that is still early is padded on its slow and fast
+# offsets' average. Until release 1.2 a file's pin was joined, through a
+# BUFx8, to the net that fed the nearest register leaf: in make-signoff-4
+# that net's driver stood 40 um away across the file row, the pins came 119
+# to 145 ps after the registers' mean at the slow corner, and the hold
+# buffers on the files' data pins left the tagger's write-back 216 ps short
+# at global route. The taps are read again here, after the register tree's
+# root was padded.
+proc sram_offset {iterm corner} {
+  return [expr {[pin_latency $iterm $corner] - [mean_clock_arrival core_clk $corner]}]
+}
+
+proc sram_balanced_offset {iterm} {
+  return [expr {([sram_offset $iterm slow] + [sram_offset $iterm fast]) / 2}]
+}
+
+# The nearest tap whose arrival plus the delay lies between three
+# tolerances early and one late of the target, or else the latest tap that
+# is early enough
+proc sram_tap {taps x y target delay} {
+  global tolerance
+  set best {}
+  foreach candidate $taps {
+    lassign $candidate net arrival tap_x tap_y
+    set gap [expr {$arrival + $delay - $target}]
+    if {$gap > $tolerance || $gap < -3 * $tolerance} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $candidate $distance]
+    }
+  }
+  if {$best ne {}} {
+    return [lindex $best 0]
+  }
+  set fallback [lindex $taps 0]
+  foreach candidate $taps {
+    if {[lindex $candidate 1] + $delay <= $target + $tolerance} {
+      set fallback $candidate
+    }
+  }
+  return $fallback
+}
+
+# A file's wclk and rclk sit side by side and share one trunk, whose pin
+# buffer is a BUFx12 for the two 25 fF pins and whose tap buffer is a BUFx4.
+# A first version gave each pin its own trunk with a BUFx12 at the tap: all
+# eight landed on one level-3 net, whose slew then rose to 157 ps at the
+# slow corner at global route, and the registers below it read 66.9 ps.
+set files [dict create]
+foreach iterm $sram_clock_pins {
+  dict lappend files [[$iterm getInst] getName] $iterm
+}
+set taps [tap_points]
+set index 0
+dict for {file iterms} $files {
+  set iterm [lindex $iterms 0]
+  lassign [outside_point $iterm] end_x end_y
+  set target [mean_clock_arrival core_clk slow]
+  set delay 80.0
+  set tap [sram_tap $taps $end_x $end_y $target $delay]
+  set trunk_args [list BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L]
+  set buffers [lay_trunk sram $index $tap $iterms $end_x $end_y {*}$trunk_args]
+  for {set round 0} {$round < 4} {incr round} {
+    set delay [expr {[pin_latency $iterm slow] - [lindex $tap 1]}]
+    puts [format "%s: tap %s at %.1f ps, tap to pin %.1f ps, offset %.1f ps" $file \
+      [[lindex $tap 0] getName] [lindex $tap 1] $delay [sram_offset $iterm slow]]
+    set better [sram_tap $taps $end_x $end_y $target $delay]
+    if {[lindex $better 0] eq [lindex $tap 0]} {
+      break
+    }
+    remove_trunk $buffers $iterms
+    set tap $better
+    set buffers [lay_trunk sram $index $tap $iterms $end_x $end_y {*}$trunk_args]
+  }
+  set pads 0
+  while {[sram_balanced_offset $iterm] < -$tolerance && $pads < 12} {
+    pad_before [[lindex $buffers end] findITerm A] clkbuf_sram_pad
+    incr pads
+    update_clock_timing
+  }
+  foreach iterm $iterms {
+    puts [format "%s: %d pad stages, offset %.1f ps slow, %.1f ps fast" [$iterm getName] $pads \
+      [sram_offset $iterm slow] [sram_offset $iterm fast]]
+  }
+  incr index
+}
 
 # clock root clear of the via stacks
 # The rails reach the M7 straps through stacked vias, which take M3 to M6

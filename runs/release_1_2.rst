@@ -151,6 +151,73 @@ files' data pins then took chains of up to nine HB4 hold buffers on paths
 such as ``u_header/e4_hash[2]`` to ``g_ram[0]`` ``wdata_in[5]``, which
 leaves setup 216 ps short. The SRAM clock buffers join the net that feeds
 the nearest register leaf, and that net's driver now lies on the far side
-of the file row, 40 um away. This was not fixed in this run; the next top
-build needs the files' clocks at the registers' mean before its route
-stage.
+of the file row, 40 um away.
+
+Top clock tree
+--------------
+
+The stopped build's ``4_1_tree.odb``, read with both corners and placement
+parasitics, shows the files' clock path: the 4th-level buffer's input at
+568.0 ps (slow), the files' BUFx8 inputs at 611.4 ps on that buffer's net
+of 22 loads, and 56 ps from the BUFx8 to the file's 25 fF clock pin. It
+shows a second fault as well. To balance the far partitions, the stage pads
+the register tree with BUFx4 stages after its first tap, and took 11 of
+them. The tree builder hangs the clock gates' tree on the clk port's net
+beside the register tree's first buffer, so those stages delayed only the
+ungated registers: the 2,674 registers behind the four header-stage clock
+gates were clocked at 338 to 400 ps and the 4,330 ungated ones at 650 to
+710 ps, a spread of 372 ps. The stage balances the partitions against the
+mean of both kinds, which each stage moved by only about 60% of its delay,
+so the loop also added more stages than it needed.
+
+``flow/dupion_pdu/cts.tcl`` now (7f08eeb):
+
+* puts each pad stage after the first tap on both trees, the register tree
+  and the clock gates' tree on the port's net;
+* balances the clock gates again after that padding, since the two sides'
+  stages drive different loads;
+* gives each register file's wclk and rclk one trunk from the register tree,
+  like a partition's: a BUFx4 beside a tap, a repeater every 60 um and a
+  BUFx12 beside the pins. The tap is the nearest one whose arrival plus the
+  trunk's measured delay lands within 8 ps of the registers' mean (first
+  guess 80 ps), and a file still early gets pad stages.
+
+Trials on the stopped build's ``3_place.odb``, 8 threads, in a scratch
+folder with the partition's frozen views; times in ps at the slow corner
+unless named:
+
+==========================================  ===============  =============  ==============
+Figure                                      stopped build    trial 3        trial 4
+==========================================  ===============  =============  ==============
+Root pad stages                             11               7              7
+Gated / ungated register mean               370 / 670        563.4 / 557.9  563.4 / 557.9
+Register spread, tree stage                 375.2            82.1           74.9
+Files' clock offset                         +118 to +145     +4.1 to +6.9   -4.1 to +9.8
+Setup / hold (FF) after the tree's repair   -184.8 / -173.0  +31.3 / -0.30  +31.3 / -0.50
+Global route setup / hold (FF)              -216.5 / -224.1  +74.5 / -3.50  +81.0 / -11.18
+Global route after repair, setup / hold     not reached      +35.1 / -0.39  +37.0 / +2.28
+Global route overflow                       0                0              0
+Register clock slew, global route, SS / FF  51.8 / 37.4      66.9 / 50.8    65.1 / 48.5
+==========================================  ===============  =============  ==============
+
+The stopped build's register means are the centres of the two groups in
+its tree (338 to 400 and 650 to 710 ps).
+
+Trial 1, with the file trunks alone, kept the spread (registers at 338.4
+to 710.4 ps after its tree), and reading it found the second fault. Trial
+2 added the shared padding alone; it left the gated registers 25 ps before
+the ungated ones after 7 stages, and was stopped in its repair once its
+tree had been read. Trial 3 gave each pin a trunk of its own with a BUFx12 at the tap;
+all eight trunks landed on ``clknet_3_1_0_clk_regs``. Trial 4 is the
+committed version. In both the worst slew in the tree is at the input of
+``clkbuf_leaf_206_clk_regs`` (136 ps at the tree stage, 157 ps at global
+route). The 4th-level net that feeds it spans 120 um (x 56 to 176 um) with
+11 leaf buffers, and its driver is already a BUFx16f, the largest size the
+slew step uses. In the stopped build a wire repeater stood on that net,
+because the files' clock buffers had lengthened it. The register pins'
+65.1 ps at the slow corner is above the stopped build's 51.8 ps. Sign-off
+judges 60 ps at the typical corner on extracted parasitics. The closure
+trial ref2 of release 1.0 (Top closure trials to global route) read 50.5 ps
+at the slow corner at global route, and release 1.1's top signed off at
+36.3 ps.
+Splitting that net was not tried.

@@ -779,6 +779,36 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - --
      - die about 384 x 320 um
      - release_1_2.rst
+   * - top tree trials 1 to 4 (scratch folder)
+     - dupion_pdu
+     - tree stage and global route on make-signoff-4's top placement, 8 threads: trial 4 (7f08eeb) pads the gates' tree with the register tree, gives the register files measured trunks; register spread 74.9 ps, no overflow, global route +81.0 / +37.0 ps after repair
+     - +37.0 (global route, repaired)
+     - 0
+     - +2.28 (FF)
+     - 0
+     - --
+     - register clock slew 65.1 ps SS at global route
+     - release_1_2.rst
+   * - make-signoff-4, partition kit update
+     - pdu_group
+     - ``SIGNOFF_FROM=last`` at 7f08eeb: kit ECO at 10% more M1-M7 capacitance; sign-off SIGNOFF FAIL on the die-area goal alone (pending), 27 checks passed
+     - +11.62
+     - 0
+     - +5.33
+     - 0
+     - 0
+     - 4,008 um2
+     - release_1_2.rst
+   * - make-signoff-4, partition spare cells
+     - pdu_group
+     - spare stage on the kit update's layout; sign-off SIGNOFF FAIL on the die-area goal alone (pending), 27 checks passed
+     - +11.52
+     - 0
+     - +5.50
+     - 0
+     - 0
+     - 4,035 um2
+     - release_1_2.rst
 
 Pictures
 --------

@@ -121,6 +121,35 @@ IR drop VDD, VSS          0.227, 0.232%       0.255, 0.300%
 Power                     44.0 mW             44.9 mW
 ========================  ==================  ==================
 
+Partition kit update and spare cells
+------------------------------------
+
+The partition's kit update (``make finish-kit-pdu_group``, 4 threads) and
+spare stage (``make finish-spare-pdu_group``, 4 threads) ran by hand in the
+clean clone at f1de896 while the top's tree was being mended, and
+``SIGNOFF_FROM=last make signoff`` at 7f08eeb then found both up to date
+and ran their sign-offs and own checks. Neither stage's scripts changed for
+release 1.2.
+
+=========================  ===================  ===================
+Figure                     kit update           spare cells
+=========================  ===================  ===================
+Sign-off                   27 of 28 pass        27 of 28 pass
+Failed                     die-area goal        die-area goal
+Setup SS / hold FF (ps)    +11.62 / +5.33       +11.52 / +5.50
+IR drop, clock slew at TT  0.307%, 43.5 ps      0.307%, 43.4 ps
+Cells, utilization         27,837, 52.43%       28,084, 52.56%
+Against the start          52 added, 2,617      247 added, none
+                           resized, 350 moved   resized or moved
+Nets rerouted              16,631               155
+Banned instances           0                    0
+=========================  ===================  ===================
+
+The macros are unchanged against the start in both (``compare_macros``),
+the floorplan check passes on both with 8 chains of 701 or 702 flops, and
+the scan shift passes on both final netlists. The die-area goal is the
+frozen partition's pending row, which covers all three.
+
 Top
 ---
 

@@ -29,25 +29,25 @@ being rebuilt in make-signoff-4 and are not signed off yet (Release 1.2:
 the writer's staging register). The kit update is each level's ECO build
 at 10% more M1-M7 capacitance. Two figures are the partition's and the
 top's, and a third is flat timing. The 1.2 column gives the bench figures
-of the current RTL and the partition's frozen layout so far.
+of the current RTL and the partition's three layouts so far.
 
 | Target | Limit | 1.0 frozen build | 1.0 kit update | 1.1 spare cells | 1.2, so far |
 |---|---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps | +15.5 ps, partition only |
-| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps | +6.84 ps, partition only |
+| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps | partition +15.5 frozen, +11.6 kit, +11.5 spares |
+| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps | partition +6.84 frozen, +5.33 kit, +5.50 spares |
 | Throughput | 1 packet per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
 | Header latency | at most 13 cycles | 9 isolated, 33 in bursts (missed) | same RTL | same RTL | 9 isolated and in bursts |
 | Release to reclaimable | at most 5 cycles | 4 | 4 | 4 | 4 |
-| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% | 52.31% |
+| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% | 52.31% frozen, 52.43% kit, 52.56% spares |
 | Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | 35.08% (open) | not built |
 | Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan | not built |
 | SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | 9.46% / 10.58% | 14.37%, partition only |
-| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.255, 0.300%, partition only |
-| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps | 41.4 ps (sign-off's figure), partition only |
-| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over | 0 pins over, partition only |
-| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0, partition only |
-| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 | not built |
-| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 | partition 27,785 |
+| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% | partition 0.255, 0.300% frozen; worst 0.307% kit and spares |
+| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps | partition 41.4 frozen, 43.5 kit, 43.4 spares |
+| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over | 0 pins over, partition's three layouts |
+| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0, partition's three layouts |
+| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 | partition 0 kit, 0 spares |
+| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 | partition 27,785 frozen, 27,837 kit, 28,084 spares |
 | Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | same RTL | 100, 100 / 99.55, 99.35% |
 | Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL | 30, 20 / 28, 20 |
 
@@ -91,19 +91,27 @@ the header latency limit in bursts into one writer bank.
 Release 1.2, the RTL with the writer's staging register, is not signed off.
 The specification, RTL, testbench and proofs are done for it, and its bench
 meets every figure at both levels. make-signoff-4 rebuilds its layouts in a
-clean clone with its own build folder, at f1de896. The partition's frozen
-layout (184.032 x 116.1 um, 27,785 cells, 52.31% utilization) passes 26 of
-the sign-off's 27 checks; the one miss is the locked goal of at most
-19,655 um2 of die, release 1.0's, against 21,366 um2 (a pending row). The
-top's frozen build stopped at its first global route, 216 ps short of setup
-and 224 ps of hold on the tagger's register files, whose clocks arrive 119
-to 145 ps after the registers' mean at the slow corner. The scripts of
-releases 1.0 and 1.1 (kit update ECO, spare stages) are not tied to their
-layouts and run again on the rebuilt ones. Open items and caveats:
+clean clone with its own build folder; it started at f1de896 and was taken
+up again with `SIGNOFF_FROM=last` at 7f08eeb. The partition's three layouts
+(184.032 x 116.1 um; frozen, kit update and spare cells) pass every
+sign-off check but the locked goal of at most 19,655 um2 of die, release
+1.0's, against 21,366 um2 (a pending row): the frozen layout gives SIGNOFF
+OPEN with 26 checks passed, the kit update and the spare cells, signed off
+before the row covered them, SIGNOFF FAIL on that goal alone with 27 passed.
+The top's first frozen build stopped at its first global route on its
+tagger register files' clocks; reading its tree also showed the clock gates'
+tree left out of the root's padding, about 300 ps early. Both are mended in
+the top's tree stage (7f08eeb), whose trials met timing at global route
+with no overflow, and the top's frozen build was running again when these
+figures were written (Release 1.2: the writer's staging register, Top clock
+tree). The scripts of releases 1.0 and 1.1 (kit update ECO, spare stages)
+are not tied to their layouts and ran again on the partition's rebuilt one.
+Open items and caveats:
 
-- Release 1.2 is not built beyond the partition's frozen layout: the top's frozen build (its tagger register files' clock arrival), both levels' kit update and spare stages, their sign-offs, release bars and hand-off views remain (Release 1.2: the writer's staging register).
-- The partition of release 1.2 misses the locked die-area goal (21,366 against 19,655 um2), which is release 1.0's die; the requirements' 52% utilization with the staging registers needs the larger outline. The top's goal of 114,803 um2 will be missed the same way (about 384 x 320 um). The partition's miss stands in `signoff/pending`.
-- Top logic utilization is 35.08% on the 1.1 layout against 52%, the one pending row (Top closure trials to global route); the 1.2 top placed at 30.34% in a trial.
+- Release 1.2 of the top is not built: its frozen layout, kit update and spare stage, their sign-offs, and both levels' release bars and hand-off views remain (Release 1.2: the writer's staging register).
+- The partition of release 1.2 misses the locked die-area goal (21,366 against 19,655 um2), which is release 1.0's die; the requirements' 52% utilization with the staging registers needs the larger outline. The top's floorplan comes out at 384.102 x 320.490 um, 123,101 um2 against its goal of 114,803 um2. Both misses stand in `signoff/pending`.
+- The top's register clock slew read 65.1 ps at the slow corner at global route in the tree trial, against 51.8 ps before the tree was mended; sign-off's limit is 60 ps at the typical corner. The worst leaf input is on a 4th-level net 120 um long whose driver is already the largest size the slew step uses, and splitting it was not tried.
+- Top logic utilization is 35.08% on the 1.1 layout against 52%, a pending row (Top closure trials to global route); the 1.2 top placed at 30.34% in a trial.
 - No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again three times in its build folder (Release 1.1: spare cells).
 - A header queued behind another header of its writer bank still reads the header store only in cycles without a header write into the bank, so it can wait past 13 cycles while the bank takes a burst. The interface specification (section Cluster writes) states which headers the limit covers and bounds the wait by the bank's 64 slots; no test measures that bound.
 - The bench cannot see admission, so its check of covered headers in back-to-back traffic is one edge looser than the limit; the `latency` run measures the limit exactly on isolated packets and on the first packet of bursts.

@@ -250,3 +250,18 @@ trial ref2 of release 1.0 (Top closure trials to global route) read 50.5 ps
 at the slow corner at global route, and release 1.1's top signed off at
 36.3 ps.
 Splitting that net was not tried.
+
+Top frozen build
+----------------
+
+``SIGNOFF_FROM=last make signoff`` at 7f08eeb rebuilt the top from its tree
+stage. Global route read setup +81.0 ps and, after repair, +37.0 / +2.28 ps,
+with no overflow; the route stage left 8 router markers (M3 against VSS)
+and the ECO stage's full reroute 4. The sign-off (``--record``) gives
+SIGNOFF OPEN, 26 checks passed, open only on the pending die-area goal and
+on the levels check, which reads the partition's OPEN: setup +41.93 ps,
+hold +10.49 ps, clock slew 35.5 ps at typical, IR drop 1.03%, 229.97 mW,
+die 123,101 um2. Scan, flat timing and the SLVT share pass; the floorplan
+check fails on the pending top logic utilization (33.40%). The top's kit
+update was built (pass) and its sign-off and spare stage were running when
+the session ended; they are not recorded.

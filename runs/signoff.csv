@@ -2,19 +2,19 @@ name,figure,value
 dupion_pdu,bench_header_latency_cycles,9
 dupion_pdu,bench_packets_per_cycle,1
 dupion_pdu,bench_release_latency_cycles,4
-dupion_pdu,cell_area_um2,7013.23
-dupion_pdu,core_area_um2,113338
-dupion_pdu,die_area_um2,114803
+dupion_pdu,cell_area_um2,7067.31
+dupion_pdu,core_area_um2,121584
+dupion_pdu,die_area_um2,123101
 dupion_pdu,excepted_endpoints,8
 dupion_pdu,exceptions,6
-dupion_pdu,hold_slack_ns,0.008225
+dupion_pdu,hold_slack_ns,0.010488
 dupion_pdu,max_delays_ns,1.764
 dupion_pdu,period_ns,1.17647
-dupion_pdu,power_mw,226.479
-dupion_pdu,setup_slack_ns,0.067052
+dupion_pdu,power_mw,229.967
+dupion_pdu,setup_slack_ns,0.04193
 dupion_pdu,synth_cells,38661
 dupion_pdu,timed_endpoints,53584
-dupion_pdu,wire_length_um,641379
+dupion_pdu,wire_length_um,642424
 dupion_pdu_eco,bench_header_latency_cycles,9
 dupion_pdu_eco,bench_packets_per_cycle,1
 dupion_pdu_eco,bench_release_latency_cycles,4
@@ -65,30 +65,30 @@ pdu_group,wire_length_um,327643
 pdu_group_eco,bench_header_latency_cycles,9
 pdu_group_eco,bench_packets_per_cycle,1
 pdu_group_eco,bench_release_latency_cycles,4
-pdu_group_eco,cell_area_um2,3382.09
-pdu_group_eco,core_area_um2,19037.5
-pdu_group_eco,die_area_um2,19654.8
+pdu_group_eco,cell_area_um2,4008.07
+pdu_group_eco,core_area_um2,20722.5
+pdu_group_eco,die_area_um2,21366.1
 pdu_group_eco,excepted_endpoints,0
 pdu_group_eco,exceptions,2
-pdu_group_eco,hold_slack_ns,0.00725
+pdu_group_eco,hold_slack_ns,0.005332
 pdu_group_eco,period_ns,1.17647
-pdu_group_eco,power_mw,44.269
-pdu_group_eco,setup_slack_ns,0.014416
-pdu_group_eco,synth_cells,17867
-pdu_group_eco,timed_endpoints,25100
-pdu_group_eco,wire_length_um,291845
+pdu_group_eco,power_mw,45.1335
+pdu_group_eco,setup_slack_ns,0.011622
+pdu_group_eco,synth_cells,21311
+pdu_group_eco,timed_endpoints,29240
+pdu_group_eco,wire_length_um,326892
 pdu_group_spare,bench_header_latency_cycles,9
 pdu_group_spare,bench_packets_per_cycle,1
 pdu_group_spare,bench_release_latency_cycles,4
-pdu_group_spare,cell_area_um2,3409.39
-pdu_group_spare,core_area_um2,19037.5
-pdu_group_spare,die_area_um2,19654.8
+pdu_group_spare,cell_area_um2,4035.36
+pdu_group_spare,core_area_um2,20722.5
+pdu_group_spare,die_area_um2,21366.1
 pdu_group_spare,excepted_endpoints,0
 pdu_group_spare,exceptions,2
-pdu_group_spare,hold_slack_ns,0.007176
+pdu_group_spare,hold_slack_ns,0.005503
 pdu_group_spare,period_ns,1.17647
-pdu_group_spare,power_mw,44.2708
-pdu_group_spare,setup_slack_ns,0.014165
-pdu_group_spare,synth_cells,17867
-pdu_group_spare,timed_endpoints,25100
-pdu_group_spare,wire_length_um,292105
+pdu_group_spare,power_mw,45.1351
+pdu_group_spare,setup_slack_ns,0.011524
+pdu_group_spare,synth_cells,21311
+pdu_group_spare,timed_endpoints,29240
+pdu_group_spare,wire_length_um,327116

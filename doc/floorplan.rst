@@ -230,7 +230,7 @@ Outline
 
 Every size is computed by the floorplan script from the partition's LEF and
 the top's port list, so the top follows the partition when it changes. The
-figures below are for a partition of 176.688 x 111.240 um.
+figures below are for a partition of 184.032 x 116.100 um.
 
 The spine's height is set by the west edge. The 1,222 ``rx_`` and ``body_``
 pins go on M4 and M6 at two tracks' spacing (0.096 um on M4, 0.128 um on M6),
@@ -247,13 +247,13 @@ Band between P0, P1, P2 and their die edge      6 um, on the row grid 6.21 um
 P3's height above the south edge                40 um keep-out + 6 um band = 46.17 um
 Channel between the two partitions of a row     at most 12 um (11.93 um)
 West and east margin of the partitions          2 um (2.016 and 2.088 um)
-Die height                                      2 x 6.21 + 2 x 111.24 + 75.87 = 310.77 um
-Die width                                       2 x 176.688 + 12 + 2 x 2 = 369.414 um
+Die height                                      2 x 6.21 + 2 x 116.1 + 75.87 = 320.49 um
+Die width                                       2 x 184.032 + 12 + 2 x 2, to 384.102 um
 Core margin on every side                       1.08 um
-Fuse keep-out                                   x 319.414 to 369.414, y 0 to 40 um
+Fuse keep-out                                   x 334.102 to 384.102, y 0 to 40 um
 ==============================================  =====================================
 
-The die is 1.19:1. The core width is rounded up to the 0.054 um site, and the
+The die is 1.20:1. The core width is rounded up to the 0.054 um site, and the
 die height is a whole number of rows. The gap between P3 and P1, which the
 spine continues through to the east edge, is 35.91 um. It doesn't depend on
 the partition's height: P1's lower edge and P3's upper edge both move with
@@ -268,10 +268,10 @@ pins on the die edge and turns the hub end towards the centre.
 ===========  ========  ======  ====================  =============================================
 Instance     Place     Orient  Origin (um)           Cluster pins
 ===========  ========  ======  ====================  =============================================
-u_group0     P0, NW    MX      2.016, 193.320        north edge, clusters 0 to 7
-u_group1     P1, NE    R180    190.638, 193.320      north edge, clusters 8 to 15
+u_group0     P0, NW    MX      2.016, 198.180        north edge, clusters 0 to 7
+u_group1     P1, NE    R180    197.982, 198.180      north edge, clusters 8 to 15
 u_group2     P2, SW    R0      2.016, 6.210          south edge, clusters 16 to 23
-u_group3     P3, SE    MY      190.638, 46.170       south edge, clusters 24 to 31
+u_group3     P3, SE    MY      197.982, 46.170       south edge, clusters 24 to 31
 ===========  ========  ======  ====================  =============================================
 
 P3's pin-free 50 um lies at its east end, over the fuse keep-out, and its last

@@ -88,13 +88,12 @@ Interface             Side     Notes
 ``rx_``, ``body_``    west     1,222 pins on M4 and M6
 ``cw_``, ``cr_``      north    clusters 0 to 15
 ``cw_``, ``cr_``      south    clusters 16 to 31
-``s_axil_``           east     between P1 and P3, y 172.5 to 178.3 um
+``s_axil_``           east     between P1 and P3, y 177.3 to 183.1 um
 ``scan_``, ``clk``    west
 ====================  =======  ===============================================
 
-The top of release 1.1 is 369.414 x 310.77 um, around a partition of
-176.688 x 111.24 um. Release 1.2's partition ``pdu_group`` is 184.032 x
-116.1 um, and its top, not yet built, comes out at about 384 x 320 um. The
+The top is 384.102 x 320.49 um, around a partition ``pdu_group`` of
+184.032 x 116.1 um. The
 top's signals route on M1 to M7 and its supply on M7 to M9, with the supply
 pins on M9. The partition routes M1 to M6 and has its supply pins on its M6
 straps. The top places it four times (``u_group0`` MX, ``u_group1`` R180,
@@ -116,7 +115,7 @@ fakeram7_64x256 and 2 mW per fakeregfile_128x64, as estimates.
 Fuse keep-out
 -------------
 
-The area at the top's southeast corner, 50 x 40 um (x 319.414 to 369.414 um,
+The area at the top's southeast corner, 50 x 40 um (x 334.102 to 384.102 um,
 y 0 to 40 um), is kept free of cells and of M1 to M7 for the NPU's
 redundancy fuse bank. M8 and M9 power straps pass over it.
 

@@ -293,7 +293,8 @@ register files stand at the inner edge next to the ``hb_`` input register. The
 cluster pins run on M3 and M5 along the outer long edge from the hub end,
 leaving 50 um free at the far end.
 
-The top's logic fills 31% of its region at placement, against 52%. Its region
+The top's logic fills 33.40% of its region on the routed layout of
+make-signoff-4, against 52%. Its region
 is the spine, whose height the west pins set and whose length the partitions
 set, so the top is bounded by pins and partitions rather than by its logic.
 
@@ -309,7 +310,7 @@ report, a review finding or a failing test, and its commit names it.
 The outlines are frozen with it. The partition's comes from 52%
 utilization of its own cells and macros, as the floorplan document derives
 it. The top's is set by the four partitions, the 12 um channels, the cluster
-bands and the 1,222 west pins. Its own logic fills only 31% of the region
+bands and the 1,222 west pins. Its own logic fills only about a third of the region
 that is left for it, so the top's utilization target is not met and stays
 an open item.
 
@@ -318,13 +319,9 @@ Level       Die (um)                  Core (um)                 Die area (um2)
 ==========  ========================  ========================  ==============
 pdu_group   184.032 x 116.100         181.872 x 113.940,        21,366.1
                                       at (1.08, 1.08)
-dupion_pdu  369.414 x 310.770         367.254 x 308.610,        114,802.8
+dupion_pdu  384.102 x 320.490         381.942 x 318.330,        123,100.8
                                       at (1.08, 1.08)
 ==========  ========================  ========================  ==============
-
-The top's row is release 1.1's, around the partition of 176.688 x 111.240
-um. Around the partition with the staging registers its floorplan script
-gives about 384 x 320 um, which release 1.2's top build will fix.
 
 Power
 -----

@@ -825,6 +825,11 @@ make-signoff-4's frozen build (``build/pdu_group/6_final.png`` of the finish
 stage), area-averaged from 1600 x 1053 to 800 x 526 pixels with KLayout's
 Python module.
 
+``dupion_pdu_1_2_final.png`` is the routed top of release 1.2 from
+make-signoff-4's frozen build (``build/dupion_pdu/6_final.png`` of the
+finish stage), area-averaged from 1600 x 1355 to 800 x 677 pixels with
+KLayout's Python module.
+
 ``pdu_group_spare_map.png`` maps the partition's release 1.1 layout of
 make-signoff-2: macros in blue, logic cells in grey and the 247 spare and
 tie cells in red. ``scripts/spare_map.py`` drew it from the final database

@@ -18,35 +18,35 @@ dupion_pdu,wire_length_um,642424
 dupion_pdu_eco,bench_header_latency_cycles,9
 dupion_pdu_eco,bench_packets_per_cycle,1
 dupion_pdu_eco,bench_release_latency_cycles,4
-dupion_pdu_eco,cell_area_um2,7081.78
-dupion_pdu_eco,core_area_um2,113338
-dupion_pdu_eco,die_area_um2,114803
+dupion_pdu_eco,cell_area_um2,7135.8
+dupion_pdu_eco,core_area_um2,121584
+dupion_pdu_eco,die_area_um2,123101
 dupion_pdu_eco,excepted_endpoints,8
 dupion_pdu_eco,exceptions,6
-dupion_pdu_eco,hold_slack_ns,0.008333
+dupion_pdu_eco,hold_slack_ns,0.010702
 dupion_pdu_eco,max_delays_ns,1.764
 dupion_pdu_eco,period_ns,1.17647
-dupion_pdu_eco,power_mw,228.002
-dupion_pdu_eco,setup_slack_ns,0.065799
+dupion_pdu_eco,power_mw,231.609
+dupion_pdu_eco,setup_slack_ns,0.035793
 dupion_pdu_eco,synth_cells,38661
 dupion_pdu_eco,timed_endpoints,53584
-dupion_pdu_eco,wire_length_um,641580
+dupion_pdu_eco,wire_length_um,642349
 dupion_pdu_spare,bench_header_latency_cycles,9
 dupion_pdu_spare,bench_packets_per_cycle,1
 dupion_pdu_spare,bench_release_latency_cycles,4
-dupion_pdu_spare,cell_area_um2,7144.77
-dupion_pdu_spare,core_area_um2,113338
-dupion_pdu_spare,die_area_um2,114803
+dupion_pdu_spare,cell_area_um2,7196.69
+dupion_pdu_spare,core_area_um2,121584
+dupion_pdu_spare,die_area_um2,123101
 dupion_pdu_spare,excepted_endpoints,8
 dupion_pdu_spare,exceptions,6
-dupion_pdu_spare,hold_slack_ns,0.008811
+dupion_pdu_spare,hold_slack_ns,0.010546
 dupion_pdu_spare,max_delays_ns,1.764
 dupion_pdu_spare,period_ns,1.17647
-dupion_pdu_spare,power_mw,228.01
-dupion_pdu_spare,setup_slack_ns,0.065337
+dupion_pdu_spare,power_mw,231.618
+dupion_pdu_spare,setup_slack_ns,0.035069
 dupion_pdu_spare,synth_cells,38661
 dupion_pdu_spare,timed_endpoints,53584
-dupion_pdu_spare,wire_length_um,642042
+dupion_pdu_spare,wire_length_um,642827
 pdu_group,bench_header_latency_cycles,9
 pdu_group,bench_packets_per_cycle,1
 pdu_group,bench_release_latency_cycles,4

@@ -809,6 +809,36 @@ Overflow is the global router's total; DRC is the detailed router's count.
      - 0
      - 4,035 um2
      - release_1_2.rst
+   * - make-signoff-4, top frozen rebuild
+     - dupion_pdu
+     - ``SIGNOFF_FROM=last`` at 7f08eeb from the mended tree stage: route stage 8 router markers, ECO full reroute 4, whose supply via stacks the finish stage trims (0 left); sign-off SIGNOFF OPEN, 26 checks passed, open on the die-area goal then pending and on levels; floorplan check 33.40% (pending)
+     - +41.93
+     - 0
+     - +10.49
+     - 0
+     - 0
+     - 55,597 cells, 7,067 um2
+     - release_1_2.rst
+   * - make-signoff-4, top kit update
+     - dupion_pdu
+     - ``SIGNOFF_FROM=last`` at 7f08eeb: kit ECO at 10% more M1-M7 capacitance, 8 threads; built, its sign-off stopped with the session
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 55,646 cells
+     - release_1_2.rst
+   * - make-signoff-4, sign-off under the release 1.2 die-area goals
+     - both
+     - at b7d8b43, the driver's commands by hand: the three partition layouts SIGNOFF PASS (27, 28, 28 checks), the top's frozen, kit update and spare cells SIGNOFF PASS (28, 29, 29); the top's spare stage (8 threads) 29 groups, 551 cells, 0 start cells moved, 0 router markers; then ``SIGNOFF_FROM=last make signoff``, 38 steps passed, 3 failed (top logic utilization, pending)
+     - +35.07 (top spare)
+     - 0
+     - +10.55 (top spare)
+     - 0
+     - 0
+     - 56,197 cells, 7,197 um2 (top spare)
+     - release_1_2.rst
 
 Pictures
 --------

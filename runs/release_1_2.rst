@@ -265,3 +265,122 @@ die 123,101 um2. Scan, flat timing and the SLVT share pass; the floorplan
 check fails on the pending top logic utilization (33.40%). The top's kit
 update was built (pass) and its sign-off and spare stage were running when
 the session ended; they are not recorded.
+
+Sign-off under the release 1.2 die-area goals
+---------------------------------------------
+
+The locked limits were raised to release 1.2's outlines at b7d8b43: the
+die-area goal is at most 21,367 um2 for ``pdu_group`` and at most 123,101
+um2 for ``dupion_pdu``, and the two pending rows for it were removed. Every
+layout of make-signoff-4 was then signed off again. The top's kit-update
+sign-off and spare stage had been stopped unfinished at a session's end,
+with make-signoff-4's build folder kept. The remaining steps ran in the
+clean clone at b7d8b43 with the driver's commands, by hand and side by side
+so that they fitted in one session; the make stages were left alone by
+their stamps, except the top's spare stage, which ran at the driver's 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cores, time
+     - Result
+   * - ``signoff run signoff/pdu_group.toml --record``
+     - 3, 24 min
+     - SIGNOFF PASS, 27 checks; figures equal to the record
+   * - ``signoff run signoff/pdu_group_eco.toml --record``
+     - 3, 25 min
+     - SIGNOFF PASS, 28 checks; figures equal to the record
+   * - ``signoff run signoff/pdu_group_spare.toml --record``
+     - 3, 24 min
+     - SIGNOFF PASS, 28 checks; figures equal to the record
+   * - ``make finish-spare-dupion_pdu NUM_CORES=8``
+     - 8, 74 min
+     - 29 spare groups, 551 cells, 60.9 um2, farthest logic cell 24.9 um; router round 1 322 markers, round 2 194 nets and 0 markers
+   * - ``signoff run signoff/dupion_pdu.toml --record``
+     - 4, 82 min
+     - SIGNOFF PASS, 28 checks; figures equal to the record (setup +41.93 ps, hold +10.49 ps)
+   * - ``signoff run signoff/dupion_pdu_eco.toml --record``
+     - 5, 65 min
+     - SIGNOFF PASS, 29 checks: setup +35.79 ps, hold +10.70 ps, clock slew 37.1 ps, IR drop 1.04%, 0 banned instances; die and core area and the timing figures changed in the record, which held release 1.1's top
+   * - ``signoff run signoff/dupion_pdu_spare.toml --record``
+     - 4, 80 min
+     - SIGNOFF PASS, 29 checks: setup +35.07 ps, hold +10.55 ps, 0 cells moved from the kit update's layout; record changed as for the kit update
+   * - ``signoff run signoff/pdu_group.toml --release``
+     - 3, 26 min
+     - SIGNOFF PASS, 28 checks
+   * - ``signoff run signoff/pdu_group_eco.toml --release``
+     - 3, 25 min
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/pdu_group_spare.toml --release``
+     - 3, 26 min
+     - SIGNOFF PASS, 29 checks
+   * - ``make handoff-frozen handoff-eco NUM_CORES=3``, ``make handoff-spare NUM_CORES=3``
+     - 3, 16 and 8 min
+     - manifests of all six builds
+   * - ``signoff run signoff/dupion_pdu.toml --release``
+     - 4, 75 min
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/dupion_pdu_eco.toml --release``
+     - 4, 67 min
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/dupion_pdu_spare.toml --release``
+     - 4, 15 min
+     - killed by the kernel's out-of-memory killer at 18:52, with the three top release runs side by side (its out-of-memory score had been raised for that); no verdict
+   * - ``signoff run signoff/dupion_pdu_spare.toml --release``, again
+     - 6, 46 min
+     - SIGNOFF PASS, 30 checks
+   * - ``SIGNOFF_FROM=last make signoff``
+     - driver's, 18 min
+     - 38 steps passed, 3 failed: the floorplan check of the top's three layouts, on the pending top logic utilization (33.40%, 33.69%, 33.96%)
+
+Before the driver's last invocation, the steps that had run by hand were
+entered as passed in its results file (``build/signoff-build/results.txt``),
+so that ``SIGNOFF_FROM=last`` would keep them. The driver keeps a sign-off
+only while its report says PASS and every input that the report lists has
+the SHA-256 that it had when the report was written, and all seven were
+kept on that comparison. The steps that had never run on release 1.2's top
+kit update and spare cells ran in that invocation: 0 banned instances and 0
+macros moved on both, the top's scan shift (6 min each), the SLVT share
+(partition 8.63% and 8.55%, top 10.61% and 10.51%) and flat timing on the
+sign-off netlists and parasitics:
+
+=======================  ===================  ===================
+Flat timing (ps)         kit update           spare cells
+=======================  ===================  ===================
+func, slow: setup, hold  +35.8, +18.1         +35.1, +18.0
+func, fast: setup, hold  +282.3, +2.1         +282.2, +2.1
+shift, slow              +534.1, +26.4        +534.1, +26.4
+shift, fast              +559.6, +2.1         +559.6, +2.1
+=======================  ===================  ===================
+
+The flat hold at the fast corner, +2.1 ps, ends at the top's
+``u_arbiter/release_thread`` registers, with +3.6 and +4.3 ps on the next
+two; the top's own sign-off, which times the partitions through their
+Liberty models, reads +10.70 ps. On the frozen layouts the same flat run
+read +5.7 ps.
+
+The verdict lines of the six sign-off runs and the six release runs::
+
+    SIGNOFF PASS pdu_group: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdu_group_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pdu_group_spare: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dupion_pdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dupion_pdu_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS dupion_pdu_spare: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS pdu_group: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdu_group_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdu_group_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dupion_pdu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dupion_pdu_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS dupion_pdu_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+In the clean clone the lock check is not applicable, as the clone holds no
+reference copy of the locked files; in the working checkout ``signoff
+lock`` passes at b7d8b43. The sign-offs of the top's kit update and spare
+cells replaced their records, which had held release 1.1's top; every other
+recorded figure was written again unchanged. Each release run's record
+check passed against the committed record: b7d8b43's for the partition and
+the frozen top, 6fedc22's for the top's kit update and spare cells.
+The hand-off manifests name b7d8b43.

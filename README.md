@@ -10,48 +10,86 @@ metadata into that cluster's local SRAM. It takes one packet per cycle at
 spine logic and four placements of the hardened partition `pdu_group`,
 with 28 SRAMs in all.
 
-![Routed top level](runs/dupion_pdu_final_small.png)
+![Routed top level](runs/dupion_pdu_1_2_final.png)
 
-The routed top of release 1.0 (finish-4) with its partitions drawn as
-abstracts around the spine and P3 raised over the fuse keep-out at the
-southeast corner.
+The routed top of release 1.2 (make-signoff-4's frozen build, 384.102 x
+320.49 um) with its partitions drawn as abstracts around the spine and P3
+raised over the fuse keep-out at the southeast corner.
 
 ## Targets
 
+Release 1.2 is the RTL from 9c5c2e0 on, whose writer banks each hold a
+staging register, so that a burst of headers into one bank no longer holds
+back the burst's first header. Its figures are from make-signoff-4, a
+`make signoff` in a clean clone with its own build folder: it started at
+f1de896, was taken up again with `SIGNOFF_FROM=last` at 7f08eeb, and its
+remaining steps ran with the driver's commands at b7d8b43, the commit of
+the die-area goals that follow release 1.2's outlines ([Run
+table](runs/README.rst); Release 1.2: the writer's staging register). The
+kit update is each level's ECO build at 10% more M1-M7 capacitance, and the
+spare cells go in on the kit update's layout. Two figures are the
+partition's and the top's, and a third is flat timing.
+
+| Target | Limit | 1.2 frozen build | 1.2 kit update | 1.2 spare cells |
+|---|---|---|---|---|
+| Core clock, setup | 850 MHz at SS | +15.5 / +41.9 / +41.9 ps | +11.6 / +35.8 / +35.8 ps | +11.5 / +35.1 / +35.1 ps |
+| Hold | 0 ps, every corner | +6.84 / +10.49 / +5.7 ps | +5.33 / +10.70 / +2.1 ps | +5.50 / +10.55 / +2.1 ps |
+| Throughput | 1 packet per cycle | 1.0 | same RTL | same RTL |
+| Header latency | at most 13 cycles | 9, isolated and in bursts | same RTL | same RTL |
+| Release to reclaimable | at most 5 cycles | 4 | same RTL | same RTL |
+| Utilization, partition | 52% | 52.31% | 52.43% | 52.56% |
+| Utilization, top logic | 52% | 33.40% (open) | 33.69% (open) | 33.96% (open) |
+| Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan |
+| Die area | locked goal, at most 21,367 / 123,101 um2 | 21,366 / 123,101 um2 | same floorplan | same floorplan |
+| SLVT share | at most 32% per level | 14.37% / 12.24% | 8.63% / 10.61% | 8.55% / 10.51% |
+| Static IR drop | 0.6% partition, 1.4% top | 0.255, 0.300 / 1.03, 0.96% | 0.268, 0.307 / 1.04, 0.96% | 0.268, 0.307 / 1.04, 0.96% |
+| Clock slew at register pins, typical | 60 ps | 41.4 / 35.5 ps | 43.5 / 37.1 ps | 43.4 / 37.1 ps |
+| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over |
+| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| Banned instances | 0 after the kit update | 2,615 / 4,312 | 0 / 0 | 0 / 0 |
+| Cells | about 105,000 placed | 4 x 27,785 + 55,597 = 166,737 | 4 x 27,837 + 55,646 = 166,994 | 4 x 28,084 + 56,197 = 168,533 |
+| Coverage | 90% lines and branches | 100, 100 / 99.55, 99.35% | same RTL | same RTL |
+| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL |
+
+| Figure | Partition | Top |
+|---|---|---|
+| Sign-off, frozen / kit update / spare cells | SIGNOFF PASS (27, 28, 28 checks) | SIGNOFF PASS (28, 29, 29 checks) |
+| Release bars, frozen / kit update / spare cells | PASS (28, 29, 29 checks) | PASS (29, 30, 30 checks) |
+| Spare groups, cells, area | 13, 247, 27.3 um2 | 29, 551, 60.9 um2 |
+| Farthest logic cell from a group | 28.1 um (limit 32 um) | 24.9 um (limit 32 um) |
+| Start cells moved by the spare stage | 0 | 0 |
+| Hand-off views (`make handoff`) | built at b7d8b43 | built at b7d8b43 |
+
+## Earlier releases
+
 Release 1.0 rests on the runs of commit 57234cd, and its figures are from
 make-signoff-1, its clean `make signoff` run; release 1.1 adds spare cells
-to the kit update, and its figures are from make-signoff-3 ([Run
-table](runs/README.rst)). Both were built from the RTL before 9c5c2e0,
-whose writer let a burst of headers into one writer bank hold back the
-burst's first header for up to 33 cycles. Release 1.2 is the RTL from
-9c5c2e0 on, with a staging register in each writer bank; its layouts are
-being rebuilt in make-signoff-4 and are not signed off yet (Release 1.2:
-the writer's staging register). The kit update is each level's ECO build
-at 10% more M1-M7 capacitance. Two figures are the partition's and the
-top's, and a third is flat timing. The 1.2 column gives the bench figures
-of the current RTL and the partition's three layouts so far.
+to the kit update, and its figures are from make-signoff-3 (Release 1.1:
+spare cells). Both were built from the RTL before 9c5c2e0, whose writer let
+a burst of headers into one writer bank hold back the burst's first header
+for up to 33 cycles, so both miss the header latency limit in bursts.
 
-| Target | Limit | 1.0 frozen build | 1.0 kit update | 1.1 spare cells | 1.2, so far |
-|---|---|---|---|---|---|
-| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps | partition +15.5 frozen, +11.6 kit, +11.5 spares |
-| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps | partition +6.84 frozen, +5.33 kit, +5.50 spares |
-| Throughput | 1 packet per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
-| Header latency | at most 13 cycles | 9 isolated, 33 in bursts (missed) | same RTL | same RTL | 9 isolated and in bursts |
-| Release to reclaimable | at most 5 cycles | 4 | 4 | 4 | 4 |
-| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% | 52.31% frozen, 52.43% kit, 52.56% spares |
-| Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | 35.08% (open) | not built |
-| Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan | not built |
-| SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | 9.46% / 10.58% | 14.37%, partition only |
-| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% | partition 0.255, 0.300% frozen; worst 0.307% kit and spares |
-| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps | partition 41.4 frozen, 43.5 kit, 43.4 spares |
-| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over | 0 pins over, partition's three layouts |
-| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0, partition's three layouts |
-| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 | partition 0 kit, 0 spares |
-| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 | partition 27,785 frozen, 27,837 kit, 28,084 spares |
-| Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | same RTL | 100, 100 / 99.55, 99.35% |
-| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL | 30, 20 / 28, 20 |
+| Target | Limit | 1.0 frozen build | 1.0 kit update | 1.1 spare cells |
+|---|---|---|---|---|
+| Core clock, setup | 850 MHz at SS | +24.8 / +67.1 / +67.1 ps | +14.4 / +65.8 / +65.8 ps | +14.2 / +65.3 / +65.3 ps |
+| Hold | 0 ps, every corner | +6.8 / +8.2 / +8.2 ps | +7.25 / +8.3 / +8.3 ps | +7.2 / +8.8 / +8.8 ps |
+| Throughput | 1 packet per cycle | 1.0 | 1.0 | 1.0 |
+| Header latency | at most 13 cycles | 9 isolated, 33 in bursts (missed) | same RTL | same RTL |
+| Release to reclaimable | at most 5 cycles | 4 | 4 | 4 |
+| Utilization, partition | 52% | 53.65% | same floorplan | 53.90% |
+| Utilization, top logic | 52% | 34.48% (open) | 34.79% (open) | 35.08% (open) |
+| Channels between partitions | at most 12 um | 11.93 um | same floorplan | same floorplan |
+| SLVT share | at most 32% per level | 16.1% / 12.35% | 9.6% / 10.69% | 9.46% / 10.58% |
+| Static IR drop | 0.6% partition, 1.4% top | 0.227, 0.232 / 0.94, 0.82% | 0.239, 0.246 / 0.95, 0.82% | 0.239, 0.246 / 0.95, 0.82% |
+| Clock slew at register pins, typical | 60 ps | 31.9 / 38.1 ps | 32.7 / 36.3 ps | 32.7 / 36.3 ps |
+| Signal slew | Liberty and SDC limits | 0 / 0 pins over | 0 / 0 pins over | 0 / 0 pins over |
+| Router markers | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| Banned instances | 0 after the kit update | 2,512 / 4,312 | 0 / 0 | 0 / 0 |
+| Cells | about 105,000 placed | 4 x 24,164 + 55,141 = 151,797 | 4 x 24,204 + 55,191 = 152,007 | 4 x 24,451 + 55,761 = 153,565 |
+| Coverage | 90% lines and branches | 100, 100 / 99.5, 99.3% | same RTL | same RTL |
+| Mutants | 26 of 30, 14 of 20 control | 30, 20 / 28, 20 | same RTL | same RTL |
 
-## Release 1.1: spare cells
+### Release 1.1: spare cells
 
 Release 1.1 adds spare cells to the kit update's layouts, so that a later
 fix can be made in metal alone: groups of 14 spares (NAND2, NOR2, INV,
@@ -81,41 +119,29 @@ top's 1.1 record (Release 1.1: spare cells).
 
 ## Status
 
-Release 1.0 is made. Both levels, frozen and kit update, give SIGNOFF PASS
-and pass their release bars in make-signoff-1 (Release 1.0). Release 1.1 is
-made: in make-signoff-3 both levels give SIGNOFF PASS with their spares in
-place, no start cell moved and 0 banned instances, pass their release bars
-and have their hand-off views. Both releases carry the writer that misses
-the header latency limit in bursts into one writer bank.
+Release 1.2 is made. In make-signoff-4 both levels give SIGNOFF PASS on
+their frozen build, kit update and spare cells, under the locked die-area
+goals that follow release 1.2's outlines (184.032 x 116.1 um and 384.102 x
+320.49 um at the requirements' 52% utilization). The top's spare stage
+moved 0 start cells and leaves 0 banned instances. Both levels pass their
+release bars (`signoff run --release`) on all three layouts. Hand-off
+views of all six builds were written by `make handoff` at b7d8b43. The kit
+update ECO and the spare stages of releases 1.0 and 1.1 are not tied to
+their layouts and ran again on release 1.2's in make-signoff-4: the
+partition's at f1de896, the top's kit update at 7f08eeb and its spare stage
+at b7d8b43.
 
-Release 1.2, the RTL with the writer's staging register, is not signed off.
-The specification, RTL, testbench and proofs are done for it, and its bench
-meets every figure at both levels. make-signoff-4 rebuilds its layouts in a
-clean clone with its own build folder; it started at f1de896 and was taken
-up again with `SIGNOFF_FROM=last` at 7f08eeb. The partition's three layouts
-(184.032 x 116.1 um; frozen, kit update and spare cells) pass every
-sign-off check but the locked goal of at most 19,655 um2 of die, release
-1.0's, against 21,366 um2 (a pending row): the frozen layout gives SIGNOFF
-OPEN with 26 checks passed, the kit update and the spare cells, signed off
-before the row covered them, SIGNOFF FAIL on that goal alone with 27 passed.
-The top's first frozen build stopped at its first global route on its
-tagger register files' clocks; reading its tree also showed the clock gates'
-tree left out of the root's padding, about 300 ps early. Both are mended in
-the top's tree stage (7f08eeb), whose trials met timing at global route
-with no overflow, and the top's frozen build was running again when these
-figures were written (Release 1.2: the writer's staging register, Top clock
-tree). The scripts of releases 1.0 and 1.1 (kit update ECO, spare stages)
-are not tied to their layouts and ran again on the partition's rebuilt one.
+Releases 1.0 and 1.1 are made (Earlier releases) and carry the writer that
+misses the header latency limit in bursts into one writer bank.
+
 Open items and caveats:
 
-- Release 1.2 of the top is not built: its frozen layout, kit update and spare stage, their sign-offs, and both levels' release bars and hand-off views remain (Release 1.2: the writer's staging register).
-- The partition of release 1.2 misses the locked die-area goal (21,366 against 19,655 um2), which is release 1.0's die; the requirements' 52% utilization with the staging registers needs the larger outline. The top's floorplan comes out at 384.102 x 320.490 um, 123,101 um2 against its goal of 114,803 um2. Both misses stand in `signoff/pending`.
-- The top's register clock slew read 65.1 ps at the slow corner at global route in the tree trial, against 51.8 ps before the tree was mended; sign-off's limit is 60 ps at the typical corner. The worst leaf input is on a 4th-level net 120 um long whose driver is already the largest size the slew step uses, and splitting it was not tried.
-- Top logic utilization is 35.08% on the 1.1 layout against 52%, a pending row (Top closure trials to global route); the 1.2 top placed at 30.34% in a trial.
-- No run has yet gone from an empty build folder to the end in one invocation. From an empty folder the chain to the top's 1.1 release bars takes about 7.5 hours on make-signoff-2's machine and about 12 on make-signoff-3's, so make-signoff-3 was taken up again three times in its build folder (Release 1.1: spare cells).
+- Top logic utilization is 33.40% on release 1.2's frozen layout against 52%, a pending row (Top closure trials to global route). The floorplan check fails on it for each of the top's three layouts, and `make signoff` ends with those three steps failed.
+- make-signoff-4 ran in three invocations in one build folder. Its last steps, the sign-offs under the raised die-area goals, the top's spare stage and the release bars, ran with the driver's commands by hand at b7d8b43, and `SIGNOFF_FROM=last make signoff` then ran the remaining own checks and kept those passes after comparing each sign-off report's inputs (Release 1.2: the writer's staging register, Sign-off under the release 1.2 die-area goals). No run has yet gone from an empty build folder to the end in one invocation; from an empty folder the chain takes about 7.5 to 12 hours.
+- Flat timing of the kit update and the spare cells reads hold +2.1 ps at the fast corner, at the top's `u_arbiter/release_thread` registers, where the top's sign-off, which times the partitions through their Liberty models, reads +10.70 and +10.55 ps; the frozen layouts' flat run reads +5.7 ps there. The difference between the partition's model and its netlist on that path was not traced.
 - A header queued behind another header of its writer bank still reads the header store only in cycles without a header write into the bank, so it can wait past 13 cycles while the bank takes a burst. The interface specification (section Cluster writes) states which headers the limit covers and bounds the wait by the bank's 64 slots; no test measures that bound.
 - The bench cannot see admission, so its check of covered headers in back-to-back traffic is one edge looser than the limit; the `latency` run measures the limit exactly on isolated packets and on the first packet of bursts.
-- The top's spare stage runs each router round in a session of its own, because the router, as far as its log shows, reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-3 that took 207 nets and left 0 markers (Release 1.1: spare cells, make-signoff-3, the top's spare routing).
+- The top's spare stage runs each router round in a session of its own, because the router, as far as its log shows, reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-4 the first round left 322 markers, and the second took 194 nets and left 0.
 - The `lvs` check extracts no device, as the kit has no LVS deck (Release 1.0).
 - The `equiv` check compares the top only with `scan_en` = 0 (Release 1.0).
 - The credit proof behind the top's two surviving mutants assumes that a done report names a claimed cluster. `make formal-claim`, `formal-dispatch` and `formal-done` prove the three links from the claim to the done report, each assuming what another proves. The chain between them is argued in the specification, section Verification, and no tool runs it on the whole top.

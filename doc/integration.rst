@@ -135,7 +135,8 @@ clock pins carry the tester's 100 MHz clock.
 Spare cells
 -----------
 
-Release 1.1 carries spare cells at both levels for a later metal-only fix.
+From release 1.1 on, the spare-cell build carries spare cells at both
+levels for a later metal-only fix.
 They come in groups of 14 cells and 5 tie cells, spread over the logic on a
 36 um grid, and every name starts with ``spare_``. Each group holds two
 NAND2x1, two NOR2x1, two INVx2, an AND2x2, an AO21x1, an OA21x2, an AO22x1
@@ -149,13 +150,13 @@ with their places in the spare stage's report
 ==========  ======  =====  =========  ==================  ===========
 Level       Groups  Cells  Area um2   Farthest logic, um  Utilization
 ==========  ======  =====  =========  ==================  ===========
-pdu_group   13      247    27.3       26.7                53.90%
-dupion_pdu  30      570    63.0       25.7                35.08%
+pdu_group   13      247    27.3       28.1                52.56%
+dupion_pdu  29      551    60.9       24.9                33.96%
 ==========  ======  =====  =========  ==================  ===========
 
-The utilization is the floorplan check on each level's release 1.1
-layout: the partition's core, 53.76% before the spares, and the top's
-logic region, 34.79% before them. The top's groups lie along the spine,
+The utilization is the floorplan check on each level's release 1.2
+layout (make-signoff-4): the partition's core, 52.43% before the spares,
+and the top's logic region, 33.69% before them. The top's groups lie along the spine,
 its east arm and the channels between the partitions; its port-buffer
 bands hold only the cluster ports' buffers and get none. A fix uses a spare by clearing its
 do-not-touch flag, cutting its inputs from the tie net and wiring it in
@@ -167,7 +168,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels, frozen, after the kit
-update and with the spare cells of release 1.1, into one folder a build and
+update and with the spare cells, into one folder a build and
 level under ``build/handoff`` (``frozen/pdu_group``, ``frozen/dupion_pdu``,
 ``eco/pdu_group``, ``eco/dupion_pdu``, ``spare/pdu_group``,
 ``spare/dupion_pdu``). ``make handoff-frozen``, ``make handoff-eco`` and

@@ -396,8 +396,8 @@ of odd length come out inverted. Clock gates take ``scan_en`` on SE.
 Spare cells
 -----------
 
-Release 1.1 adds spare cells to the kit update's layouts of both levels, so
-that a later functional fix can be wired in metal without new base layers.
+From release 1.1 on, spare cells go in on the kit update's layouts of both
+levels, so that a later functional fix can be wired in metal without new base layers.
 The cells are grouped, and every group holds the same mix. It is chosen so
 that a fix of a few gates can be built from one group: two-input NAND and
 NOR gates build any small function, an AND-OR and an OR-AND add a term to
@@ -434,7 +434,7 @@ and the scan and floorplan checks count a flop as a spare only when it is
 named so, every input is tied low and its output is open. Every spare, tie
 cell and tie net is named ``spare_x<column>_y<row>_...``, carries the
 do-not-touch flag in the database, and is excepted by that name in the
-``[frozen]`` check of the release 1.1 sign-off.
+``[frozen]`` check of the spare cells' sign-off.
 
 Groups
 ^^^^^^
@@ -452,18 +452,18 @@ only the cluster ports' buffers, which a logic fix does not change, so the
 top's reach is counted over its spine, east arm and channels.
 
 The partition is the denser level, and its floorplan check allows 52% +/- 2%
-utilization, against 53.76% after the kit update. The 36 um tile keeps the
-spare area well inside the 0.24% that is left.
+utilization, against 52.43% after release 1.2's kit update. The 36 um tile
+keeps the spare area, about 0.13%, well inside the 1.57% that is left.
 
 ==========  ======  =====  ========  ================  ===================
 Level       Groups  Cells  Area um2  Farthest logic    Utilization
 ==========  ======  =====  ========  ================  ===================
-pdu_group   13      247    27.3      26.7 um           53.76% to 53.90%
-dupion_pdu  30      570    63.0      25.7 um           34.79% to 35.08%
+pdu_group   13      247    27.3      28.1 um           52.43% to 52.56%
+dupion_pdu  29      551    60.9      24.9 um           33.69% to 33.96%
                                                        (logic region)
 ==========  ======  =====  ========  ================  ===================
 
-Both levels' figures are from their release 1.1 layouts (make-signoff-3),
+Both levels' figures are from their release 1.2 layouts (make-signoff-4),
 and each utilization is the floorplan check's before and after the
 spares. Every group of the top lies in the spine, its east arm or the
 channels, and no logic cell is left farther than 28 um from a tile's
@@ -480,10 +480,10 @@ spare joins the fix when its do-not-touch flag is cleared (odb refuses to
 connect a pin of such a cell), its inputs are cut from their tie net and
 wired to the fix's signals, and its output is wired to the load. A tie cell
 whose net loses all its loads stays in place. The fix is an ECO script on
-the release 1.1 database, and the fixed RTL is resynthesized only as the
+the spare cells' database of the release, and the fixed RTL is resynthesized only as the
 reference that the layout is proved against.
 
-The fix's sign-off configuration starts from the release 1.1 database with
+The fix's sign-off configuration starts from that database with
 ``[frozen]`` keeping ``base_layers`` (the same cells in the same places,
 fill included), ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
 ``outline``, and with ``layers`` naming V1 and the signal layers above it

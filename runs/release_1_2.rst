@@ -355,11 +355,17 @@ shift, slow              +534.1, +26.4        +534.1, +26.4
 shift, fast              +559.6, +2.1         +559.6, +2.1
 =======================  ===================  ===================
 
-The flat hold at the fast corner, +2.1 ps, ends at the top's
-``u_arbiter/release_thread`` registers, with +3.6 and +4.3 ps on the next
-two; the top's own sign-off, which times the partitions through their
-Liberty models, reads +10.70 ps. On the frozen layouts the same flat run
-read +5.7 ps.
+The flat hold at the fast corner, +2.1 ps, is the path from
+``u_group2/u_release/rel_thread[27]`` through an inverter and the
+partition's output buffer into the top's ``u_arbiter/release_thread[91]``,
+with +3.6 and +4.3 ps on the next two such paths. The capture clock reaches
+the arbiter's register 60 ps after the launch clock reaches the partition's
+register. The top's sign-off, which times the partition through its
+Liberty model, reads +27.6 ps on the same path (its worst hold, +10.70 ps,
+is elsewhere); on the frozen layouts it reads +31.0 ps and the flat run
++5.7 ps. The model therefore gives this output's minimum delay about 25 ps
+more than the partition's netlist and parasitics do. The cause was not
+traced.
 
 The verdict lines of the six sign-off runs and the six release runs::
 

@@ -138,7 +138,7 @@ Open items and caveats:
 
 - Top logic utilization is 33.40% on release 1.2's frozen layout against 52%, a pending row (Top closure trials to global route). The floorplan check fails on it for each of the top's three layouts, and `make signoff` ends with those three steps failed.
 - make-signoff-4 ran in three invocations in one build folder. Its last steps, the sign-offs under the raised die-area goals, the top's spare stage and the release bars, ran with the driver's commands by hand at b7d8b43, and `SIGNOFF_FROM=last make signoff` then ran the remaining own checks and kept those passes after comparing each sign-off report's inputs (Release 1.2: the writer's staging register, Sign-off under the release 1.2 die-area goals). No run has yet gone from an empty build folder to the end in one invocation; from an empty folder the chain takes about 7.5 to 12 hours.
-- Flat timing of the kit update and the spare cells reads hold +2.1 ps at the fast corner, at the top's `u_arbiter/release_thread` registers, where the top's sign-off, which times the partitions through their Liberty models, reads +10.70 and +10.55 ps; the frozen layouts' flat run reads +5.7 ps there. The difference between the partition's model and its netlist on that path was not traced.
+- Flat timing of the kit update and the spare cells reads hold +2.1 ps at the fast corner from `u_group2`'s `u_release/rel_thread[27]` into the top's `u_arbiter/release_thread[91]`, where the top's sign-off, which times the partition through its Liberty model, reads +27.6 ps (+31.0 ps and +5.7 ps flat on the frozen layouts). The partition's model thus gives this output's minimum delay about 25 ps more than its netlist and parasitics do; the flat check passes, but the model's hold margin on partition outputs is optimistic, and the cause was not traced.
 - A header queued behind another header of its writer bank still reads the header store only in cycles without a header write into the bank, so it can wait past 13 cycles while the bank takes a burst. The interface specification (section Cluster writes) states which headers the limit covers and bounds the wait by the bank's 64 slots; no test measures that bound.
 - The bench cannot see admission, so its check of covered headers in back-to-back traffic is one edge looser than the limit; the `latency` run measures the limit exactly on isolated packets and on the first packet of bursts.
 - The top's spare stage runs each router round in a session of its own, because the router, as far as its log shows, reads the design once a session; its first round is cut at two passes and the second routes again the nets that the first round's markers name. In make-signoff-4 the first round left 322 markers, and the second took 194 nets and left 0.
